@@ -1,0 +1,460 @@
+Interface
+=========
+
+Fiferail-WPQ is seen from outside through three valid/ready links on the
+west edge, a DRAM write port and a DRAM read port on the east edge, a
+register port and a power-fail input on the south edge, and the test
+ports. This document gives everything that is observable at those ports
+and registers. A testbench that follows it needs no knowledge of the
+block's inside.
+
+Clocks and ports
+----------------
+
+Every port except the register port, ``reg_clk``, ``reg_rst_n``,
+``pwr_fail`` and ``rst_n`` is synchronous to the rising edge of ``clk``
+(1.111 ns). The register port is synchronous to ``reg_clk`` (20 ns),
+which is asynchronous to ``clk``. Every output is driven from a register,
+and no output depends combinationally on an input.
+
+================  =====  ======  ==========================================
+Port              Dir    Width   Function
+================  =====  ======  ==========================================
+``clk``           in     1       Core clock
+``rst_n``         in     1       Core reset, active low, asynchronous
+``hw_valid``      in     1       Host write valid
+``hw_ready``      out    1       Host write ready
+``hw_addr``       in     34      Line address (64-byte line)
+``hw_data``       in     512     Line data, byte ``i`` in bits ``8i+7:8i``
+``hw_mask``       in     64      Byte mask, bit ``i`` for byte ``i``
+``hw_poison``     in     1       Poison bit of the write
+``lk_valid``      in     1       Lookup valid
+``lk_ready``      out    1       Lookup ready
+``lk_addr``       in     34      Line address to look up
+``rsp_valid``     out    1       Response valid
+``rsp_ready``     in     1       Response ready
+``rsp_kind``      out    1       0 acknowledgement, 1 lookup response
+``rsp_data``      out    512     Response data
+``rsp_cover``     out    64      Bytes of ``rsp_data`` held by the log
+``rsp_poison``    out    1       Poison flag (see `Lookup`_)
+``dw_valid``      out    1       DRAM write valid
+``dw_ready``      in     1       DRAM write ready
+``dw_addr``       out    34      DRAM line address
+``dw_data``       out    512     Write data
+``dw_be``         out    64      Byte enables
+``dr_valid``      out    1       DRAM read request valid
+``dr_ready``      in     1       DRAM read request ready
+``dr_addr``       out    34      DRAM line address to read
+``dr_rvalid``     in     1       Read data valid
+``dr_rready``     out    1       Read data ready
+``dr_rdata``      in     512     Read data
+``reg_clk``       in     1       Register clock
+``reg_rst_n``     in     1       Register port reset, active low,
+                                 asynchronous
+``reg_req``       in     1       Register request
+``reg_we``        in     1       1 write, 0 read
+``reg_addr``      in     8       Byte address of a 32-bit register
+``reg_wdata``     in     32      Write data
+``reg_ack``       out    1       Register acknowledge
+``reg_rdata``     out    32      Read data, valid while ``reg_ack`` is 1
+``pwr_fail``      in     1       Power-fail warning, asynchronous
+``scan_en``       in     1       Scan shift enable (0 in functional mode)
+``test_mode``     in     1       Test mode (0 in functional mode)
+``scan_in``       in     12      Scan chain inputs
+``scan_out``      out    12      Scan chain outputs
+================  =====  ======  ==========================================
+
+Links
+-----
+
+The host write, lookup, response, DRAM write and DRAM read request links
+follow one valid/ready rule. A transfer takes place at a rising edge of
+``clk`` at which valid and ready are both 1. Once the sender raises valid
+it holds valid and the payload unchanged until the transfer, except that
+a reset of the sending side may drop valid without a transfer. Ready may
+rise and fall freely. The block's ready outputs are registered, so the
+block never makes ready depend on valid in the same cycle.
+
+The DRAM read data return (``dr_rvalid``, ``dr_rready``, ``dr_rdata``)
+follows the same rule, with the DRAM side as sender.
+
+Host write link
+~~~~~~~~~~~~~~~
+
+Each transfer is one append of a 64-byte line. The line address is a
+34-bit line address, so the byte address is ``hw_addr`` times 64. Bytes
+whose mask bit is 0 carry no data and are ignored. A write with an empty
+mask is appended and acknowledged like any other.
+
+The block stamps each accepted write with the next 32-bit sequence
+number, which counts up by one per write and wraps at 2^32. Every
+accepted write is acknowledged exactly once on the response link, in the
+order of acceptance, once DRAM has accepted both its mirror data beat and
+its header (see `Mirror ring`_). The acknowledgement means that the write
+survives a power loss.
+
+Lookup link
+~~~~~~~~~~~
+
+Each transfer is one lookup of a 64-byte line and is answered by exactly
+one lookup response. Lookup responses leave in the order of the lookups.
+
+Response link
+~~~~~~~~~~~~~
+
+The response link carries both acknowledgements and lookup responses.
+
+==============  ==========================  ==============================
+Field           Acknowledgement             Lookup response
+==============  ==========================  ==============================
+``rsp_kind``    0                           1
+``rsp_data``    bits 31:0 hold the write's  covered bytes from the log,
+                sequence number, the rest   uncovered bytes 0
+                is 0
+``rsp_cover``   0                           bit ``i`` is 1 when byte ``i``
+                                            comes from the log
+``rsp_poison``  0                           0 in the base revision
+==============  ==========================  ==============================
+
+Lookup responses have priority over acknowledgements. An acknowledgement
+that has waited 16 cycles for the link holds back the start of the next
+walk by one cycle, which frees one response cycle for it. A lookup that
+has already started keeps its latency.
+
+Lookup
+------
+
+A lookup of line ``A`` returns, for each byte ``i``, the value of the
+newest entry of line ``A`` whose mask covers byte ``i``, among the entries
+appended before the lookup and not retired before the lookup was
+accepted. Bytes that no such entry covers have ``rsp_cover`` bit 0 and
+data 0. The host merges the uncovered bytes from its own DRAM read.
+
+An entry that is retired while the lookup is under way may or may not
+contribute its bytes. In either case the host sees the same value,
+because the entry is retired only after DRAM has accepted its home write.
+
+Ordering on one line:
+
+* A lookup observes every write accepted before it.
+* A write and a lookup accepted at the same edge are ordered write
+  first, so the lookup observes the write.
+* A lookup never observes a write accepted after it.
+
+In the poison revision, a walk that reaches a matching entry whose poison
+bit is 1 stops there without merging that entry. The response then has
+``rsp_poison`` at 1, ``rsp_cover`` holds the bytes covered by newer
+entries, and every byte outside ``rsp_cover`` is to be treated as
+poisoned. In the base revision the poison bit is stored and mirrored, and
+``rsp_poison`` is always 0.
+
+Latency
+~~~~~~~
+
+The walk probes the entries of the line's bucket newest first, one entry
+per cycle. The bucket is a fold of the line address,
+``A[8:0] ^ A[17:9] ^ A[26:18] ^ A[33:27]``, so entries of other lines in
+the same bucket are probed too. The walk stops when every byte of the line
+is covered, when it has probed every live entry of the bucket, or when it
+meets an entry retired since the lookup started. The number of probes
+``P`` is therefore 1 to 8, and a lookup of an empty bucket takes one probe.
+
+A lookup transferred at edge 0 that starts at once has ``rsp_valid`` at 1
+from edge ``5 + P``, so the response can be transferred at edge
+``6 + P`` at the earliest. A lookup starts at once when no other walk is
+under way, no start is held back, no earlier write to the same bucket is
+waiting for a log slot, and no response is waiting for the response
+link. The latency is 6
+for a lookup that ends on its first probe and 13 at most. A walk start is
+held back for one cycle when a write or the drain has waited four cycles
+for a log bank, or when an acknowledgement has waited 16 cycles.
+
+Log capacity and bucket limit
+-----------------------------
+
+The log holds 1,024 entries and a bucket holds at most eight live
+entries. A write that finds the log full, or its bucket holding eight
+live entries, waits until the drain retires an entry that frees it. Every
+later write waits behind it, so ``hw_ready`` falls once the two-entry
+input buffer is full. A lookup of a bucket whose earlier write waits for
+a slot waits too.
+
+Throughput
+~~~~~~~~~~
+
+With ``rsp_ready`` and ``dw_ready`` at 1 the block accepts one write and
+one lookup every three cycles indefinitely, provided the average walk
+takes three probes or fewer. DRAM write stalls of up to
+``3 x MIRROR_DEPTH`` cycles (12 cycles at the default depth of 4) do not
+lower that rate when the stalls are separated by enough free cycles for
+the port to catch up (one beat in six is spare at full rate).
+
+DRAM write port
+---------------
+
+The block writes four kinds of beats, all 64-byte lines.
+
+=============  ================================  ===========================
+Beat           Address                           Byte enables
+=============  ================================  ===========================
+Mirror data    ``BASE + (S mod 4096)``           all 64
+Header         ``BASE + 4096 + (S mod 4096)/2``  lower 32 for even ``S``,
+                                                 upper 32 for odd ``S``,
+                                                 all 64 for a pair
+Home write     the entry's line address          the entry's mask
+Checkpoint     ``BASE + 6144 + k``, slot ``k``   all 64
+=============  ================================  ===========================
+
+``S`` is a sequence number and ``BASE`` is the mirror region's line
+address, ``RING_BASE`` times 8,192 (see `Registers`_). The region spans
+6,146 lines. Ordering rules:
+
+* Mirror data beats leave in sequence order, headers may leave out of
+  sequence order (a pair before a lone header).
+* A write is acknowledged only after both its data beat and its header
+  are accepted, and acknowledgements leave in sequence order.
+* The drain writes entries home in sequence order, and only entries whose
+  data beat and header DRAM has accepted (replayed entries count as
+  accepted). An entry is
+  retired in the cycle DRAM accepts its home write, and not before.
+* The drain writes a checkpoint after every 256 retired entries.
+
+Mirror ring
+~~~~~~~~~~~
+
+A header is 32 bytes, in the lower half of its beat for an even sequence
+number and in the upper half for an odd one. Bit positions are relative
+to the half.
+
+========  ========  ==========================================
+Bits      Field     Contents
+========  ========  ==========================================
+31:0      seq       Sequence number
+63:32     crc       CRC-32 of the record
+127:64    mask      Byte mask
+161:128   addr      Line address
+162       poison    Poison bit
+175:163   zero
+191:176   magic     ``16'h5750`` for a valid header
+255:192   zero
+========  ========  ==========================================
+
+The CRC is the CRC-32 of IEEE 802.3 (polynomial ``04C11DB7``, reflected,
+initial value ``FFFFFFFF``, final inversion, as computed by zlib) over an
+81-byte record: the 64 data bytes (byte 0 first), the 8 mask bytes (mask
+bits 7:0 first), the 4 bytes of the sequence number (least significant
+first), and 5 bytes holding ``{poison, 5'b0, addr[33:0]}`` least
+significant byte first. A record is valid when its header has the magic
+value, its sequence number equals the expected one, and the CRC over the
+data beat and the header fields equals the header's CRC.
+
+An invalid header is written as 32 zero bytes.
+
+Checkpoint
+~~~~~~~~~~
+
+========  ==============================================
+Bits      Contents
+========  ==============================================
+31:0      Oldest live sequence number
+63:32     Next sequence number
+79:64     Magic ``16'h434B``
+95:80     Zero
+127:96    CRC-32 (as above) of bytes 0 to 11 of the beat
+511:128   Zero
+========  ==============================================
+
+A checkpoint is valid when its magic and CRC match. Of two valid
+checkpoints the newer is the one whose oldest live sequence number is
+larger in serial-number arithmetic (their difference taken modulo 2^32 is
+below 2^31). The block writes each checkpoint to the slot that does not
+hold the newer one, so a torn checkpoint leaves the previous one valid.
+After an empty start both slots are written and the next checkpoint goes
+to slot 0.
+
+DRAM read port
+--------------
+
+The read port is used only by replay. Each read request returns exactly
+one beat, and beats return in request order. The DRAM side must return
+each beat within 200 cycles of the request's transfer, counting only
+cycles in which ``dr_rready`` is 1. Whenever no replay runs, from the end
+of reset on, the block holds ``dr_rready`` at 1 and discards every beat.
+Beats that were outstanding at a reset are therefore drained during the
+256-cycle initialization.
+
+Starting up
+-----------
+
+After ``rst_n`` is released, the block clears its index and bucket counts
+for 256 cycles. The host links, the lookup link and the register port
+stay closed (ready and acknowledge at 0) until this initialization ends.
+The host write and lookup links then stay closed until software gives one
+of two start commands in ``CONTROL``:
+
+* Replay: rebuild the log from the mirror ring (see `Replay`_).
+* Empty start: discard the mirror ring and start with the sequence number
+  in ``FIRST_SEQ``. The block writes an invalid header to every header
+  beat of the ring (2,048 beats), then both checkpoint slots with the
+  oldest live and next sequence numbers equal to ``FIRST_SEQ``, and opens
+  the links once DRAM has accepted all of these writes.
+
+A write offered before the links open is not accepted. A start command
+given in any state other than ``IDLE`` or ``NO_CHECKPOINT`` is ignored.
+
+Replay
+------
+
+Replay reads both checkpoint slots, takes the newer valid one, and reads
+records from its oldest live sequence number upward, each as one header
+beat and one data beat. If neither slot is valid, replay ends in state
+``NO_CHECKPOINT`` with the links closed, and software may then give an
+empty start.
+
+Each record is checked against the expected sequence number. The first
+record that fails ends the replay, and ``REPLAY_STOP`` records why. Each
+good record enters the log like a write with the stamped sequence number
+of its header, but without a new mirror write or acknowledgement. It
+counts as mirrored, so the drain retires it in order. A record whose home
+write had already been made before the power loss is written home again
+with the same data, which leaves DRAM as it was. Replay waits on full
+buckets like any write, so it may replay any number of records.
+
+When replay ends at expected sequence number ``E``, the block writes
+invalid headers for the 2,048 sequence numbers ``E`` to ``E + 2047``.
+If ``E`` is odd, the first of these beats is written with the upper 32
+byte enables only, because its lower half holds the last good record. The
+sequence counter is loaded with ``E``, and the links open once DRAM has
+accepted the invalidation writes. This keeps records written before the
+power loss, beyond the stopping point, from being taken by a later replay
+after new writes have reused part of their sequence numbers.
+
+Power fail
+----------
+
+``pwr_fail`` is sampled through a two-stage synchronizer, so a pulse must
+last at least three ``clk`` cycles to be seen. Once seen, it is held until
+the next core reset, whatever the pin does. The block then:
+
+#. lowers ``hw_ready`` and ``lk_ready`` and accepts no new write or
+   lookup,
+#. completes every write and lookup already accepted, including the
+   mirror writes and the acknowledgements,
+#. starts no new home write (a home write already offered stays offered
+   until DRAM accepts it),
+#. writes a checkpoint with the oldest live and next sequence numbers,
+   once every accepted write's mirror is accepted, and
+#. enters state ``PFAIL_DONE`` when DRAM has accepted the checkpoint.
+
+No checkpoint is written if power fails before the sequence state has
+been loaded by a replay or an empty start, so the checkpoints of the
+previous session stay intact. The block then enters ``PFAIL_DONE`` at
+once. A power fail during replay or during the header invalidation stops
+it where it is, with no checkpoint, because the mirror then still holds
+everything the next replay needs. The block enters ``PFAIL_DONE`` once
+DRAM has accepted any beat it had already offered.
+
+Resets
+------
+
+Both reset pins are asynchronous inputs. Each passes through a two-flop
+synchronizer without asynchronous clear, so assertion and release both
+act on a clock edge of its own domain. A reset therefore needs its clock
+running. In test mode (``test_mode`` at 1) the synchronizers are bypassed
+and the pins act directly as synchronous resets.
+
+==============  ============  ==========================================
+Reset           Minimum low   Clears
+==============  ============  ==========================================
+``rst_n``       8 ``clk``     Every register of the core domain: the
+                cycles        log (its entries are lost, not retired),
+                              index, counts, sequence state, mirror
+                              buffer, acknowledgements not yet sent,
+                              pending lookups, all registers of
+                              `Registers`_, and the core half of the
+                              register crossing
+``reg_rst_n``   4 ``reg_clk``  The register port and the register-domain
+                cycles        half of the crossing
+==============  ============  ==========================================
+
+Within 6 ``clk`` cycles of ``rst_n`` falling, ``hw_ready``, ``lk_ready``,
+``rsp_valid``, ``dw_valid``, ``dr_valid`` and ``dr_rready`` are 0, and they
+stay 0 until the reset has been released and the initialization has
+ended (``dr_rready`` rises at the end of reset). A transfer offered by the
+block when the reset arrives is withdrawn. A write that was accepted but
+not acknowledged may or may not be in the mirror ring, and a replay
+recovers it only if both its data beat and header were accepted.
+
+Resetting one domain alone:
+
+* ``rst_n`` alone: the register port stays up. A register access in
+  flight is held until initialization ends and is then carried out on the
+  reset state, once. Its acknowledge follows.
+* ``reg_rst_n`` alone: the core keeps running. ``reg_ack`` is 0 during
+  the reset. An access in flight when the reset arrives may or may not be
+  carried out, but never partly or twice, and returns no acknowledge.
+  After the release, the first request waits until the core has finished
+  any access of the crossing that was under way.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. Unlisted
+addresses read as 0 and ignore writes. Writes to read-only registers are
+ignored. Every access is acknowledged.
+
+A request is presented by raising ``reg_req`` with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable, and is completed at the
+``reg_clk`` edge at which ``reg_req`` and ``reg_ack`` are both 1.
+``reg_ack`` is 1 for exactly one cycle per access, and ``reg_rdata`` is
+valid in that cycle (0 for a write). The requester may present the next
+request in the following cycle. While the core is running, an access
+completes within 12 ``reg_clk`` cycles of its request. Accesses are carried out in the
+order given.
+
+=======  ================  ======  ========  ===================================
+Offset   Name              Access  Reset     Contents
+=======  ================  ======  ========  ===================================
+0x00     ``ID``            RO      57505101  Block identification
+0x04     ``CONTROL``       WO      0         Bit 0 empty start, bit 1 replay
+                                             (write 1 to start; bit 0 wins)
+0x08     ``STATUS``        RO      0         Bits 2:0 state, bit 8
+                                             ``pwr_fail`` seen, bit 9
+                                             power-fail checkpoint accepted
+0x0C     ``RING_BASE``     RW      0         Bits 20:0: mirror region line
+                                             address bits 33:13
+0x10     ``FIRST_SEQ``     RW      0         First sequence number of an
+                                             empty start
+0x14     ``NEXT_SEQ``      RO      0         Next sequence number to stamp
+0x18     ``OLDEST_SEQ``    RO      0         Sequence number of the oldest
+                                             live entry
+0x1C     ``LIVE_COUNT``    RO      0         Bits 10:0: live log entries
+0x20     ``REPLAY_COUNT``  RO      0         Good records replayed
+0x24     ``REPLAY_STOP``   RO      0         Bits 1:0: 0 none, 1 bad magic, 2
+                                             wrong sequence number, 3 bad CRC
+=======  ================  ======  ========  ===================================
+
+``RING_BASE`` and ``FIRST_SEQ`` can be written only in states ``INIT``,
+``IDLE`` and ``NO_CHECKPOINT``; other writes to them are ignored.
+
+======  =================  ==========================================
+Value   State              Meaning
+======  =================  ==========================================
+0       ``INIT``           Clearing after reset
+1       ``IDLE``           Waiting for a start command
+2       ``REPLAY``         Reading checkpoints and records
+3       ``CLEAR``          Invalidating headers, writing checkpoints
+4       ``RUN``            Links open
+5       ``PFAIL``          Power fail seen, finishing accepted work
+6       ``PFAIL_DONE``     Stopped until the next reset
+7       ``NO_CHECKPOINT``  Replay found no valid checkpoint
+======  =================  ==========================================
+
+Test
+----
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode
+both are 1 and ``clk`` and ``reg_clk`` run at 100 MHz. The scan flops form
+12 chains between ``scan_in[k]`` and ``scan_out[k]``, balanced within one
+flop. The flops of the reset synchronizers and the ``pwr_fail`` and
+register-crossing synchronizers are not on the chains.
