@@ -163,8 +163,9 @@ A lookup transferred at edge 0 that starts at once has ``rsp_valid`` at 1
 from edge ``5 + P``, so the response can be transferred at edge
 ``6 + P`` at the earliest. A lookup starts at once when no other walk is
 under way, no start is held back, no earlier write to the same bucket is
-waiting for a log slot, and no response is waiting for the response
-link. The latency is 6
+waiting for a log slot, and no earlier lookup response is waiting for
+the response link. A waiting acknowledgement does not delay a start until
+it has waited 16 cycles. The latency is 6
 for a lookup that ends on its first probe and 13 at most. A walk start is
 held back for one cycle when a write or the drain has waited four cycles
 for a log bank, or when an acknowledgement has waited 16 cycles.
@@ -215,9 +216,11 @@ address, ``RING_BASE`` times 8,192 (see `Registers`_). The region spans
   are accepted, and acknowledgements leave in sequence order.
 * The drain writes entries home in sequence order, and only entries whose
   data beat and header DRAM has accepted (replayed entries count as
-  accepted). An entry is
-  retired in the cycle DRAM accepts its home write, and not before.
-* The drain writes a checkpoint after every 256 retired entries.
+  accepted). An entry is retired at the first edge after the edge at
+  which DRAM accepts its home write, and never before.
+* The drain writes a checkpoint after every 256 retired entries, during
+  replay too. During replay the checkpoint's next sequence number is the
+  one replay expects next.
 
 Mirror ring
 ~~~~~~~~~~~
@@ -294,10 +297,13 @@ of two start commands in ``CONTROL``:
 
 * Replay: rebuild the log from the mirror ring (see `Replay`_).
 * Empty start: discard the mirror ring and start with the sequence number
-  in ``FIRST_SEQ``. The block writes an invalid header to every header
-  beat of the ring (2,048 beats), then both checkpoint slots with the
-  oldest live and next sequence numbers equal to ``FIRST_SEQ``, and opens
-  the links once DRAM has accepted all of these writes.
+  in ``FIRST_SEQ``. The block first writes both checkpoint slots as zero
+  (invalid), then an invalid header to every header beat of the ring
+  (2,048 beats), then both checkpoint slots with the oldest live and next
+  sequence numbers equal to ``FIRST_SEQ``, and opens the links once DRAM
+  has accepted all of these writes. A power loss at any point of this
+  sequence leaves either no valid checkpoint or a finished empty start,
+  so a later replay never restores part of the discarded session.
 
 A write offered before the links open is not accepted. A start command
 given in any state other than ``IDLE`` or ``NO_CHECKPOINT`` is ignored.
@@ -322,8 +328,10 @@ buckets like any write, so it may replay any number of records.
 
 When replay ends at expected sequence number ``E``, the block writes
 invalid headers for the 2,048 sequence numbers ``E`` to ``E + 2047``.
-If ``E`` is odd, the first of these beats is written with the upper 32
-byte enables only, because its lower half holds the last good record. The
+These are 1,024 header beats, or 1,025 when ``E`` is odd. In that case
+the first beat is written with the upper 32 byte enables only, because
+its lower half holds the last good record, and the last beat also clears
+the header of ``E + 2048``. The
 sequence counter is loaded with ``E``, and the links open once DRAM has
 accepted the invalidation writes. This keeps records written before the
 power loss, beyond the stopping point, from being taken by a later replay
@@ -340,8 +348,10 @@ the next core reset, whatever the pin does. The block then:
    lookup,
 #. completes every write and lookup already accepted, including the
    mirror writes and the acknowledgements,
-#. starts no new home write (a home write already offered stays offered
-   until DRAM accepts it),
+#. starts no new home write once no accepted write is waiting for a log
+   slot (the drain keeps retiring while one waits, so that the write can
+   complete, and a home write already offered stays offered until DRAM
+   accepts it),
 #. writes a checkpoint with the oldest live and next sequence numbers,
    once every accepted write's mirror is accepted, and
 #. enters state ``PFAIL_DONE`` when DRAM has accepted the checkpoint.
@@ -363,24 +373,25 @@ act on a clock edge of its own domain. A reset therefore needs its clock
 running. In test mode (``test_mode`` at 1) the synchronizers are bypassed
 and the pins act directly as synchronous resets.
 
-==============  ============  ==========================================
-Reset           Minimum low   Clears
-==============  ============  ==========================================
-``rst_n``       8 ``clk``     Every register of the core domain: the
-                cycles        log (its entries are lost, not retired),
-                              index, counts, sequence state, mirror
-                              buffer, acknowledgements not yet sent,
-                              pending lookups, all registers of
-                              `Registers`_, and the core half of the
-                              register crossing
-``reg_rst_n``   4 ``reg_clk``  The register port and the register-domain
-                cycles        half of the crossing
-==============  ============  ==========================================
+===============  ================  ======================================
+Reset            Minimum low       Clears
+===============  ================  ======================================
+``rst_n``        8 ``clk``         Every register of the core domain: the
+                 cycles            log (its entries are lost, not
+                                   retired), index, counts, sequence
+                                   state, mirror buffer, acknowledgements
+                                   not yet sent, pending lookups, all
+                                   registers of `Registers`_, and the core
+                                   half of the register crossing
+``reg_rst_n``    4 ``reg_clk``     The register port and the
+                 cycles            register-domain half of the crossing
+===============  ================  ======================================
 
 Within 6 ``clk`` cycles of ``rst_n`` falling, ``hw_ready``, ``lk_ready``,
-``rsp_valid``, ``dw_valid``, ``dr_valid`` and ``dr_rready`` are 0, and they
-stay 0 until the reset has been released and the initialization has
-ended (``dr_rready`` rises at the end of reset). A transfer offered by the
+``rsp_valid``, ``dw_valid``, ``dr_valid`` and ``dr_rready`` are 0. The
+first five stay 0 until the reset has been released and the
+initialization has ended. ``dr_rready`` rises when the reset is released,
+so that beats still outstanding are discarded during the initialization. A transfer offered by the
 block when the reset arrives is withdrawn. A write that was accepted but
 not acknowledged may or may not be in the mirror ring, and a replay
 recovers it only if both its data beat and header were accepted.
