@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan of the block was checked against concrete cases before design
+work began: area and pins against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the hazards of the
+design itself. Each fault below comes with a case that fails, and each
+fix is part of *Specification*. The runs named are those of the testbench
+(``+test=NAME``). Layout and sign-off checks are named as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write and a lookup of line A accepted together. The lookup probes
+       the write's slot at edge 2, before the write can reach the bank at
+       edge 3, and reads the slot's previous occupant (stale bytes, or a
+       dead pointer that ends the walk early). The same happens while the
+       write waits on a full bucket.
+     - High
+     - Slot, index word and count are taken in acceptance order. At most
+       one allocated entry is unwritten, and a probe of its slot takes
+       the word and line from the write register. A lookup of a bucket
+       whose earlier write waits for a slot waits before its index read.
+     - ``hazards`` (same cycle, one and two cycles apart, full bucket),
+       pipeline model
+   * - 2
+     - With lone headers ranked above home writes, six cycles at full rate
+       carry two data beats, two lone headers and two home writes, with no
+       spare beat. Each 12-cycle DRAM stall leaves 8 to 10 entries
+       undrained for good, and after about 100 stalls the log fills and
+       ``hw_ready`` falls inside a stall.
+     - High
+     - Beats rank as data, paired headers, home writes, lone headers. A
+       lone header that has waited eight cycles ranks above home writes.
+     - ``stalls`` (``stall_append_interval``, bounded log occupancy)
+   * - 3
+     - Lookups of one bank every three cycles keep it busy at every edge.
+       A write to that bank never gets all five macros, later writes wait
+       behind it and the drain stops. The write's grant also depends on
+       the loop's next bank, which puts far data macro enables on the loop.
+     - High
+     - Data macro cycles of writes and the drain are chosen from the
+       registered probe pointer. Metadata macros are used only when the
+       next probe goes to another bank, decided beside them. After four
+       cycles of waiting the next walk start is held one cycle.
+     - ``hazards`` (hot bank, bounded wait), routed timing of the loop
+   * - 4
+     - The index macros carry five accesses per three cycles, met only on
+       average. A hot line or a 128-byte stride puts every bucket on one
+       parity, giving one write and one lookup per five cycles
+       (11.5 GB/s).
+     - High
+     - Live counts move to a 512 x 4-bit flop array, and the drain no
+       longer touches the index macros. Both macros hold the pointers. The write
+       reads one, the lookup the other, and the write updates both. About
+       6,000 instances more.
+     - ``hot_lines`` (``append_interval``, ``lookup_interval``)
+   * - 5
+     - The drain decrements the count before DRAM accepts the home write. A
+       lookup during a DRAM stall reads count 0 and returns cover 0, and
+       the host reads the old line from DRAM.
+     - High
+     - Decrement and head move happen in the cycle DRAM accepts the home
+       write.
+     - ``hazards`` (lookup of a line whose only entry drains across a
+       stall), message model
+   * - 6
+     - The links open when the index initialization ends. The first write
+       takes sequence 0 and overwrites ring slot 0, which replay still
+       needs, so replay stops early and acknowledged writes are lost.
+     - High
+     - The links stay closed until a replay or an empty start has loaded
+       the sequence counter.
+     - ``replay`` (write offered before the start command)
+   * - 7
+     - Replayed records have no acknowledgement, the drain retires only
+       acknowledged entries, and replay waits on full buckets. Nine
+       records of one line after the checkpoint stop replay at the ninth.
+     - High
+     - A replayed record counts as mirrored once written.
+     - ``replay`` (more than eight records of one line, more than 1,024
+       records)
+   * - 8
+     - Asynchronous reset and full scan cannot both hold, because the
+       kit's scan flops have no reset pin and its only resettable flop has
+       no scan input.
+     - Medium
+     - Only the synchronizer flops are left off the chains. Every other
+       flop is reset synchronously, and minimum reset lengths are counted
+       in cycles of a running clock.
+     - Scan chain report, scan shift simulation, ``resets``
+   * - 9
+     - Counting the 786 ps left after macro access, setup and uncertainty
+       as logic delay leaves about 13 ps after the 5% derate and clock
+       OCV, and the poison revision misses by about 40 ps.
+     - Medium
+     - The loop gets 740 ps of SS delay before derating, of which 48 ps
+       are kept for the poison revision, so about 690 ps for the base loop
+       with the forwarding multiplexer.
+     - Routed timing of the loop at SS, poison revision sign-off
+   * - 10
+     - Records written before a power loss beyond the replay's stopping
+       point stay valid in the ring. Once new writes reuse part of their
+       sequence numbers, a later replay runs past the new records into
+       the stale ones and writes them over acknowledged data at home.
+     - High
+     - Before the links open, the headers of the 2,048 sequence numbers
+       from the stopping point on are invalidated, and the whole header
+       ring after an empty start.
+     - ``replay`` (good records after a torn one, restart, second loss)
+   * - 11
+     - An empty start writes no checkpoint, so after the next power loss
+       replay finds the discarded session's checkpoint and restores it.
+     - High
+     - An empty start writes both checkpoint slots with the first sequence
+       number before the links open.
+     - ``replay`` (empty start over an old ring, then a loss)
+   * - 12
+     - A reset asserted asynchronously into synchronously reset flops
+       reaches part of a DRAM write transfer a cycle before the rest and
+       issues a write with a torn address, data or byte enables.
+     - High
+     - Both internal resets are asserted and released through a plain
+       two-flop synchronizer, and their distribution is timed as an
+       ordinary path.
+     - ``resets`` (reset in every cycle of a DRAM transfer), crossing
+       check
+   * - 13
+     - A power fail before the start command writes a checkpoint from the
+       unloaded sequence state over the checkpoints that the next replay
+       needs.
+     - High
+     - No checkpoint is written until a replay or an empty start has
+       loaded the sequence state.
+     - ``power_fail`` (power fail before the start, then replay)
+   * - 14
+     - Read beats outstanding at a core reset arrive after it and are
+       taken as the next replay's checkpoint.
+     - High
+     - From the end of reset on, read beats are accepted and dropped
+       whenever no replay runs. The DRAM side returns each beat within the
+       bound of *Interface*, section DRAM read port, which is shorter than
+       the initialization.
+     - ``resets`` (core reset during replay with reads outstanding)
+   * - 15
+     - Lookups back to back keep the response link busy, so an
+       acknowledgement can wait forever.
+     - High
+     - An acknowledgement that has waited 16 cycles holds back one walk
+       start.
+     - ``hazards`` (continuous lookups with writes, bounded acknowledgement
+       wait)
+   * - 16
+     - After power fail the drain starts no home write, but an accepted
+       write waiting for a slot in a full bucket needs one retirement. Its
+       mirror, the checkpoint and the end of the power-fail sequence never
+       come.
+     - High
+     - After power fail the drain keeps retiring while an accepted write
+       waits for a slot.
+     - ``power_fail`` (power fail with nine writes to one bucket)
+   * - 17
+     - A replay of 3,000 records writes no checkpoint. After the restart,
+       more than 1,096 new writes reuse the ring slots of the checkpoint's
+       first records, and the next replay stops at once, losing the new
+       acknowledged writes.
+     - High
+     - The drain writes its checkpoint every 256 retirements during replay
+       too, with replay's next expected sequence number.
+     - ``replay`` (long replay, new writes, second loss and replay)
+   * - 18
+     - A power loss part way through an empty start leaves the old
+       checkpoints valid and part of the old header ring intact, so a later
+       replay restores part of the discarded session.
+     - High
+     - An empty start first writes both checkpoint slots invalid, then
+       the header ring, then the new checkpoints.
+     - ``replay`` (power loss during an empty start, then replay)
+
+These budgets were recomputed and close: the macro area (28,792 um2) and
+the core at 53% utilization, the tiers with their 14 um channels, the loop
+wire (about 180 um against 200 um), the DRAM write port at 2.5 beats per
+three cycles once fault 2 is fixed, and east-west routing, which the
+north-south M7 reservation does not reduce. The standard-cell area was
+raised by about 15% over the first figure, to allow for some 13,700 scan
+flops.

@@ -1,0 +1,732 @@
+Specification
+=============
+
+Fiferail-WPQ is the write-pending queue and redo log of a NAND-backed
+persistent-memory module controller. Host writes of 64-byte lines are
+stamped with a sequence number and a CRC-32, appended to a 1,024-entry
+log on the block, mirrored to a log region in DRAM and acknowledged once
+DRAM has accepted the mirror. The drain retires the oldest entries to
+their home addresses. A lookup walks the hash chain of its line, newest
+entry first, and returns the bytes that the log holds with a coverage
+mask. After a power loss the replay engine rebuilds the log and its index
+from the mirror.
+
+The block is one flat level, top module ``wpq``, on ASAP7 at 900 MHz. It
+holds 22 SRAM macros and is planned at about 48,000 placed instances.
+What is seen at its ports and registers is specified in
+*Interface*. This document describes how the block is built: its units,
+memories, pipelines, clocks and floorplan, with the sizes and margins that
+follow from them.
+
+Units
+-----
+
+Each unit is one module, in a file of the same name. The SRAMs, clock gates and
+synchronizers stand behind wrappers.
+
+=====================  ===================  =========================================
+Module                 Instance             Function
+=====================  ===================  =========================================
+``host_write_if``      ``u_hw_if``          Host write link, two-entry skid buffer
+``lookup_if``          ``u_lk_if``          Lookup link, two-entry skid buffer
+``response_if``        ``u_rsp_if``         Response link, lookup responses ahead of
+                                            acknowledgements
+``walk_engine``        ``u_walk``           Bucket hash, index read, probe loop,
+                                            data reads of each probe
+``merge_unit``         ``u_merge``          Newest-first byte merge and coverage mask
+``append_seq``         ``u_append``         Sequence stamp, CRC-32, bucket limit, slot
+                                            allocation, log and index write
+``crc32_unit``         (in ``u_append``     Parallel CRC-32 over one record in two
+                       and ``u_replay``)    pipeline stages
+``index_ctrl``         ``u_index``          Two index macros, live-count array,
+                                            forwarding of in-flight updates,
+                                            initialization
+``log_bank``           ``u_bank0`` to       One metadata and four data macros with
+                       ``u_bank3``          their port multiplexers
+``mirror_buffer``      ``u_mirror``         ``MIRROR_DEPTH`` data slots and the header
+                                            queue
+``dram_write_arb``     ``u_dram_arb``       Mirror data, header, home and checkpoint
+                                            beats onto the DRAM write port
+``drain_engine``       ``u_drain``          Reads the oldest entry, writes it home,
+                                            retires it, requests checkpoints
+``replay_engine``      ``u_replay``         DRAM read port, checkpoint and record
+                                            checks, log rebuild, header invalidation
+``pfail_ctrl``         ``u_pfail``          Power-fail sequence and its checkpoint
+``reg_if``             ``u_reg_if``         Register port in the ``reg_clk`` domain
+``reg_cdc``            ``u_reg_cdc``        Four-phase handshake between the domains
+``csr``                ``u_csr``            Control and status registers, start
+                                            commands, state
+``sram_256x128``       ``u_meta``,          Wrapper of one ``fakeram_256x128``
+                       ``u_data0`` to
+                       ``u_data3``
+``sram_256x32``        ``u_index0``,        Wrapper of one ``fakeram7_256x32``
+                       ``u_index1``
+``clock_gate``         (per register bank)  Wrapper of the kit's integrated clock gate
+``sync_2ff``           ``u_pfail_sync``     Two plain flops
+                       and in ``reg_cdc``
+``reset_sync``         ``u_rst_sync``,      Two plain flops on a reset pin, bypassed
+                       ``u_reg_rst_sync``   in test mode
+=====================  ===================  =========================================
+
+``MIRROR_DEPTH`` is the sizing parameter of the block. It is planned at 4
+and may be set from 2 to 6. It is chosen after the first synthesis to bring
+the placed instance count nearest 48,000, and is then frozen (see
+`RTL freeze`_).
+
+Memories and word formats
+-------------------------
+
+Log
+~~~
+
+The log has 1,024 entries in four banks. Entry ``i`` is held in bank
+``i[1:0]`` at row ``i[9:2]``, so consecutive appends fall in different
+banks. Each bank contains five ``fakeram_256x128`` macros: the metadata
+macro ``u_meta`` and the data macros ``u_data0`` to ``u_data3``. Data macro
+``j`` holds bytes ``16j`` to ``16j+15`` of the line, byte ``16j+k`` in bits
+``8k+7:8k``. The macros have no write mask, so each write is a full word
+and an entry is always written whole.
+
+The metadata word of an entry is packed as follows.
+
+==========  ==========  ==============================================
+Bits        Field       Contents
+==========  ==========  ==============================================
+127:94      ``tag``     Line address
+93:30       ``mask``    Byte mask of the write
+29:20       ``prev``    Previous entry of the same bucket
+19          ``poison``  Poison bit of the write
+18:0        ``seq``     Sequence number bits 18:0
+==========  ==========  ==============================================
+
+Index and live counts
+~~~~~~~~~~~~~~~~~~~~~
+
+The bucket of a line is the 9-bit fold of its address given in
+*Interface*, section Latency. The index holds the newest entry of each of
+the 512 buckets in two ``fakeram7_256x32`` macros with identical contents.
+Word ``w`` holds buckets ``2w`` and ``2w+1``.
+
+==========  ============================================
+Bits        Contents
+==========  ============================================
+9:0         Newest entry of bucket ``2w``
+19:10       Newest entry of bucket ``2w+1``
+31:20       Zero
+==========  ============================================
+
+The number of live entries of each bucket (0 to 8) is held in a 512 by
+4-bit array of flops in ``index_ctrl``. The drain changes only this array
+and leaves the index macros alone. The load on the index macros therefore does
+not depend on how addresses fall into buckets, which matters because a hot
+line or a 128-byte stride puts all accesses on one bucket parity (bit 0 of
+the bucket is ``a[0] ^ a[9] ^ a[18] ^ a[27]``).
+
+The live entries of a bucket are always the newest ``count`` entries of its
+chain, because the drain retires in log order. A pointer to an entry that
+is no longer between the drain head and the entry just probed is dead.
+
+Mirror buffer
+~~~~~~~~~~~~~
+
+``mirror_buffer`` holds ``MIRROR_DEPTH`` data slots, each one 512-bit line
+waiting for its mirror data beat, and a queue of headers. A data slot is
+freed when DRAM accepts its data beat. A header waits in the queue until
+its beat is accepted, alone or paired with its even or odd neighbour.
+The ring addresses, header and checkpoint formats and the CRC are given in
+*Interface*, section DRAM write port.
+
+Lookup walk
+-----------
+
+Pipeline
+~~~~~~~~
+
+The table gives the registered result at each rising edge for a lookup
+transferred at edge 0 that starts at once. ``P`` is the number of probes
+and probe ``k`` runs from edge ``1 + k`` to edge ``2 + k``.
+
+==========  ===================  ==========================================
+Edge        Unit                 Registered result
+==========  ===================  ==========================================
+1           ``walk_engine``      Index macro address (bucket of the request)
+2           ``walk_engine``      Metadata address of probe 1 (the bucket's
+                                 newest entry)
+``1 + k``   ``walk_engine``      Metadata address of probe ``k``
+``2 + k``   ``log_bank``         Data macro address of probe ``k``, taken
+                                 from the registered probe pointer
+``3 + P``   ``merge_unit``       Merged line and coverage mask
+``4 + P``   ``response_if``      Response at the west edge
+==========  ===================  ==========================================
+
+The response link then behaves as *Interface*, section Latency gives.
+
+In probe ``k`` the metadata macro of the probed bank delivers its word, and
+in the same cycle the walk selects that bank's word, compares the 34-bit
+tag, updates the coverage mask and chooses the next metadata address. The
+next address is the entry's ``prev`` pointer, or the first address of the
+next lookup when this walk stops. A walk stops when all bytes of the mask
+are covered, after ``count`` probes (``count`` read when the walk starts),
+or at a dead pointer. The data macros of the probed bank are read one cycle
+after each probe, matched or not, from the registered probe pointer, so no
+data macro address or enable depends on the loop. The merge takes the
+bytes that a matching probe holds and that no newer probe covered.
+
+A lookup of a bucket whose earlier append waits for a log slot waits before
+its index read until that append has its slot.
+
+Port priority on the log banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The walk has priority on all macro ports. Appends and drains use the data
+macros of a bank in cycles chosen from the registered probe pointer, which
+gives the walk's data reads one cycle ahead. They use a metadata macro only
+in a cycle whose next probe goes to another bank, a choice made beside the
+metadata macros from the next address. An append or drain that has waited
+four cycles holds back the start of the next walk by one cycle. A walk
+under way is not held, so the wait is bounded by one walk of at most
+eight probes.
+
+Forwarding
+~~~~~~~~~~
+
+Appends take their log slot, index word and count increment in acceptance
+order. At most one allocated entry is unwritten at a time. Its metadata
+word and line stand in the append's write register until both are in the
+bank, and a probe of that slot takes them from the register. The select is
+a compare of the registered probe pointer with the slot, made a cycle
+early, so the forwarding adds one multiplexer to the loop. The index
+macros' in-flight updates are forwarded in ``index_ctrl`` in the same way,
+so a lookup accepted with or after an append sees the append's entry. A
+slot freed by the drain is not allocated again for 16 cycles, so a walk
+cannot read a slot that is being rewritten.
+
+Loop timing
+~~~~~~~~~~~
+
+The loop runs from the metadata macro clock through its read data, the
+forwarding multiplexer, the bank select, the tag compare, the coverage
+test and the next-address select to the address pins of the four metadata
+macros. Its budget at SS is derived below.
+
+=====================================================  ===========
+Item                                                   ps
+=====================================================  ===========
+Clock period                                           1,111
+Setup uncertainty                                      -30
+Macro access, 218 ps typical with 10% derate           -240
+Macro setup                                            -55
+Clock OCV on the uncommon part of the tree             about -10
+Left for logic and wire, derated                       776
+Logic and wire delay at SS before the 5% derate        740
+Kept for the poison revision                           -48
+Base loop, forwarding multiplexer included             about 690
+=====================================================  ===========
+
+The loop's wire is budgeted at 200 um from read-data pin to address pin.
+The per-bank tag compare sits in the metadata pin channels next to the
+read-data pins, and the bank select and next-address select sit between
+the two channel mouths (see `Floorplan`_). At the planned outline the
+longest loop wire is estimated at about 180 um. The figure is confirmed on
+the first placement and in the routed timing at SS.
+
+Append
+------
+
+A write is accepted when the skid buffer of ``host_write_if`` has room.
+``append_seq`` stamps the next sequence number and starts the CRC-32 over
+the record. In acceptance order it then checks the log's free count and
+the bucket's live count, takes the next log slot, reads the bucket's word
+from ``u_index0``, writes the updated word to both index macros and
+increments the count. The new entry's ``prev`` field is the bucket's
+previous newest entry. If the log is full or the bucket holds eight live
+entries, the append waits and later appends wait behind it.
+
+The entry is then written to its bank, data and metadata possibly in
+different cycles, as the port priority allows. The record enters the
+mirror buffer when its CRC is ready.
+
+Mirror and acknowledgement
+--------------------------
+
+Each record becomes two DRAM writes: the line, written with all byte
+enables as a mirror data beat, and a 32-byte header. The headers of an
+even sequence number and the following odd one share a beat and are
+written together when both wait. ``dram_write_arb`` ranks the beats as
+follows, highest first.
+
+#. Mirror data beats.
+#. Header beats holding a pair.
+#. A lone header that has waited eight cycles.
+#. Home writes of the drain, and checkpoint beats, which the drain issues
+   in place of its next home write.
+#. Other lone headers.
+
+Acknowledgements are queued in ``response_if`` in write order once both
+beats of a record are accepted. Lookup responses have priority on the
+response link. An acknowledgement that has waited 16 cycles holds back the
+start of the next walk by one cycle, which leaves the link free for one
+cycle.
+
+DRAM write port load
+~~~~~~~~~~~~~~~~~~~~
+
+At the full append rate two appends need, in six cycles, two mirror data
+beats, one header beat for the pair and two home writes. That is 2.5 beats
+every three cycles, and one beat in six is spare.
+
+During a DRAM write stall the appends go on at one every three cycles,
+and each fills a data slot. The data slots are therefore full after
+``3 x MIRROR_DEPTH`` cycles, which is the longest stall that the host link
+does not feel, provided the slots were empty when it began. Because data
+beats rank first, the slots empty about ``1.5 x MIRROR_DEPTH`` cycles
+after a stall ends.
+
+The stall also leaves the headers and home writes of its cycles behind,
+``2.5 x MIRROR_DEPTH`` beats in all, and the drain falls
+``MIRROR_DEPTH`` entries behind. The spare beat works this off at one
+every six cycles, which takes ``15 x MIRROR_DEPTH`` cycles of an
+accepting port (60 cycles at a depth of 4). Stalls of
+``3 x MIRROR_DEPTH`` cycles can therefore recur once every
+``18 x MIRROR_DEPTH`` cycles, start to start, at the full append rate. If
+they come more often, the log's occupancy grows with each stall until the
+log is full and ``hw_ready`` falls.
+
+Drain
+-----
+
+``drain_engine`` takes the oldest entry once its record is acknowledged,
+or at once for a replayed entry, reads its metadata word and line through
+the bank's port priority, and offers the home write with the entry's mask
+as byte enables. The bucket's count is decremented and the head moves
+once DRAM has accepted the home write, in the cycle after the transfer
+edge, and never before, because a lookup that finds the entry retired
+reads those bytes from DRAM.
+
+After every 256 retired entries the drain writes a checkpoint
+(*Interface*, section Checkpoint). It does so during a replay too, with
+the replay's next expected sequence number as the next sequence number,
+so that the newer valid checkpoint lags the head by no more than 512
+retirements (see `Replay`_).
+
+Load and throughput
+-------------------
+
+The block takes one append and one lookup every three cycles. At 900 MHz
+that is 300 million 64-byte writes a second, or 19.2 GB/s of write data.
+The load on each resource at that rate is given below for ``P`` probes per
+lookup.
+
+=============================  =========================================
+Resource                       Load per three cycles
+=============================  =========================================
+Host write link                1 transfer
+Lookup link                    1 transfer
+``u_index0``                   Append read and append write (2 of 3
+                               cycles)
+``u_index1``                   Lookup read and append write (2 of 3
+                               cycles)
+Live-count array               2 reads, 1 increment, 1 decrement
+Metadata macros (4)            ``2 + P`` accesses (append write, drain
+                               read, probes)
+Data macro banks (4)           ``2 + P`` bank accesses
+DRAM write port                2.5 beats
+Response link                  1 lookup response and 1 acknowledgement
+=============================  =========================================
+
+The walk probes one entry a cycle, so the lookup rate holds while the
+average walk is three probes or fewer, which is the case for the
+workload's spread of addresses. With ``P = 3`` each bank is busy in 5 of
+12 bank cycles on average. The index load does not depend on the
+addresses, and the live counts are flops with no port limit.
+
+Replay
+------
+
+``replay_engine`` owns the DRAM read port. It reads both checkpoint
+slots, takes the newer valid one and reads records upward from its oldest
+live sequence number, one header beat and one data beat each. A second
+``crc32_unit`` checks each record. Good records enter ``append_seq``
+like writes, carrying the sequence number of their header, with no mirror
+write and no acknowledgement, and are marked as mirrored when written so
+that the drain can retire them. They wait on full buckets like any append,
+so a replay of any length cannot lock on its own records.
+
+The first record that fails ends the replay at expected sequence number
+``E``. The block then invalidates the headers of ``E`` to ``E + 2047``
+before the links open, as *Interface*, section Replay gives. The width is
+derived from the newest record that the lost session can have written. The
+replay starts from the newer valid checkpoint, which is at most 512
+retirements old, because a checkpoint is written every 256 and only the
+last one can be torn. The log holds at most 1,024 entries beyond the head,
+and the skid buffer and mirror slots add fewer than 10. All records of
+the lost session therefore lie below ``E + 1,550``, and 2,048 leaves about
+500 numbers of margin. Records above that, from earlier laps of the ring,
+carry sequence numbers 4,096 away from the expected ones and fail the
+sequence check. An empty start cannot bound the old session this way, so
+it invalidates the whole header ring and writes both checkpoint slots
+before the links open.
+
+Whenever no replay runs, ``replay_engine`` holds ``dr_rready`` high and
+drops all beats, from the end of reset on. Beats still outstanding from
+before a core reset therefore cannot be taken as checkpoints. The DRAM
+side's response bound (*Interface*, section DRAM read port) is shorter
+than the 256-cycle initialization, so all such beats have returned before
+a start command can be given.
+
+Power fail
+----------
+
+``pwr_fail`` enters through ``u_pfail_sync`` and is latched in
+``pfail_ctrl`` until the next core reset. ``pfail_ctrl`` closes the host
+write and lookup links and lets ``append_seq``, the mirror and the
+response link finish the accepted work. The drain starts no further home
+write, except while an accepted write waits for a log slot, because that
+write can only be mirrored once the drain has freed its slot. Once all
+accepted records are mirrored, ``pfail_ctrl`` requests the checkpoint from
+``dram_write_arb``. It writes no checkpoint until the sequence state has
+been loaded by a replay or an empty start, so a power fail before the
+start command keeps the previous session's checkpoints. The sequence is
+given in *Interface*, section Power fail.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` (1.111 ns) clocks all units except ``reg_if`` and the register
+side of ``reg_cdc``, which run on ``reg_clk`` (20 ns, asynchronous). A
+register access crosses by a four-phase handshake. The request passes
+through ``sync_2ff`` and the address, data and read data are held stable
+until the other side has seen it. All paths between the two clocks are
+therefore bounded to one ``clk`` period in the constraints rather than
+timed, and hold is not checked on it. ``pwr_fail`` crosses into the core
+domain through ``sync_2ff`` in the same way.
+
+Register banks with an enable are clocked through ``clock_gate``,
+whose test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain.
+Each pin passes through a ``reset_sync``, two plain flops with no
+asynchronous clear, so both assertion and release are synchronous to the
+domain's clock. All other flops are reset synchronously from that
+output, because no scan flop of the kit has a reset pin. The reset reaches
+the core's units through ordinary pipeline registers, timed like any
+other path, and the ports reach their reset values within the bound that
+*Interface*, section Resets gives. An asynchronous assertion would let the
+reset reach some flops of a DRAM write transfer a cycle before others and
+could issue a write with a torn address or data, so no asynchronous reset
+is used anywhere in the block.
+
+In test mode the synchronizers are bypassed and the reset pins act
+directly as synchronous resets. The flops of ``reset_sync`` and
+``sync_2ff`` are the only ones left off the scan chains.
+
+After a core reset, ``index_ctrl`` clears both index macros and the
+live-count array in 256 cycles, one index word a cycle in both macros.
+
+Modes
+~~~~~
+
+==========  ==============================  ===========================
+Mode        Clocks                          Settings
+==========  ==============================  ===========================
+``func``    ``clk`` 1.111 ns,               ``scan_en`` 0,
+            ``reg_clk`` 20 ns               ``test_mode`` 0
+``shift``   ``clk`` and ``reg_clk`` 10 ns   ``scan_en`` 1,
+            from the tester                 ``test_mode`` 1
+==========  ==============================  ===========================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, in both modes,
+with 5% OCV on cells and nets, 10% on the typical-only macros, 30 ps of
+setup uncertainty and 8 ps of hold uncertainty.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.2 times as tall as it is wide, filled to 53%
+by standard cells and macros together. The macro area is fixed, and the
+standard-cell area is measured on the first synthesized netlist, with
+each flop counted as its scan twin. Until then the planned figure below
+is used, which allows for some 13,700 scan flops. The measured figure
+replaces it at `RTL freeze`_.
+
+==================================================  =================
+Item                                                Value
+==================================================  =================
+Large macros, 20 x 16.72 um x 84 um                 28,090 um2
+Index macros, 2 x 8.36 um x 42 um                   702 um2
+Macro area                                          28,792 um2
+Standard cells, planned                             11,500 um2
+Core area at 53%                                    76,020 um2
+Core width, square root of area over 1.2            251.7 um
+Core height                                         302.0 um
+==================================================  =================
+
+The floorplan script rounds the width to eight placement sites and the
+height to eight rows, which gives a core of 251.86 um by 302.40 um at the
+planned area, and adds a 1.08 um margin for the pins on each side. The
+outline is fixed at RTL freeze from the measured area.
+
+Tiers and channels
+~~~~~~~~~~~~~~~~~~
+
+The 20 large macros stand upright in two tiers of ten, flush with the
+north and south core edges. All their signal pins lie on one long edge in
+M4, so each tier is five pairs that face each other across a pin channel,
+and the pairs stand back to back. The read-data pins of all macros face
+the center band: the north tier is placed in MY and R0 orientation, the
+south tier in R180 and MX.
+
+==========  ============================  ============================
+Pair        North tier (banks)            South tier (banks)
+==========  ============================  ============================
+1 (west)    Data quarter 0 (0, 1)         Data quarter 0 (2, 3)
+2           Metadata (0, 1)               Data quarter 2 (0, 1)
+3           Metadata (2, 3)               Data quarter 2 (2, 3)
+4           Data quarter 1 (0, 1)         Data quarter 3 (0, 1)
+5 (east)    Data quarter 1 (2, 3)         Data quarter 3 (2, 3)
+==========  ============================  ============================
+
+The four metadata macros form pairs 2 and 3 of the north tier, next to
+its middle, so the walk's loop stays within them and the strip of band
+below. The sixteen
+data macros are grouped by line quarter, so that the ingress fanout and
+the merge select of a quarter stay local to its four macros. Quarters 1, 2
+and 3 stand together in one tier. Quarter 0 is split between the two west
+pairs, one above the other, closest to the host links.
+
+A channel narrower than 14 um gets no rows, because its cells would have
+no taps. Pin channels are therefore 14 um or wider and hold rows,
+which carry the hold buffers of the macro inputs and, in the metadata
+channels, the per-bank tag compare. The width of a tier is derived below
+at the planned outline. The metadata channels are widened with what is
+left after a setback of at least 5 um on each side, up to 20 um.
+
+===================================================  ===========
+Item                                                 um
+===================================================  ===========
+Core width                                           251.86
+Ten macros, 10 x 16.72                               167.20
+Three data channels, 3 x 14                          42.00
+Setbacks, at least 2 x 5                             10.00
+Two metadata channels, 14 plus half the rest each    2 x 16.33
+===================================================  ===========
+
+The south tier takes the same channel widths, so the pairs of both tiers
+line up. The setbacks and any other gap under 14 um carry a placement
+blockage.
+
+Center band
+~~~~~~~~~~~
+
+The band between the tiers is 302.40 - 2 x 84 = 134.4 um tall at the
+planned outline, 130.1 um of rows after the 2.16 um macro halos. It
+carries the east-west buses: the 600-bit ingress from the west edge to the
+data macros and the mirror buffer, the mirror and home write paths to the
+east edge, and the 600-bit response path to the west edge. On M4 and M6
+the band has about 4,900 tracks for these.
+
+The west part of the band holds the host link registers, the CRC of
+``append_seq`` and the merge output stage. The east part holds the mirror
+buffer, the DRAM write arbiter, the drain's output and the replay input.
+The two index macros stand back to back just below the junction of the two
+metadata pairs, 6.48 um below the north tier, with their pins facing the
+two metadata channel mouths. The bank select, the next-address select and
+the walk control sit between those mouths and the index macros. The
+live-count array, ``append_seq`` and ``index_ctrl`` lie below them, and
+the register units, ``pfail_ctrl`` and the reset synchronizers at the
+middle of the band's south side, near their pins.
+
+Pins
+~~~~
+
+================  ===========================  =======  ============
+Edge              Ports                        Pins     Layers
+================  ===========================  =======  ============
+West              ``hw_``, ``lk_``, ``rsp_``   1,229    M4 and M6
+East              ``dw_``, ``dr_``             1,162    M4 and M6
+South, middle     ``reg_``, ``pwr_fail``,      106      M5
+                  ``clk``, ``rst_n``, scan
+================  ===========================  =======  ============
+
+Within the band's 134 um of the west edge, pins at two-track spacing fit
+1,400 on M4 (0.096 um) and 1,050 on M6 (0.128 um). Both layers are used,
+so the 1,229 west pins fit with margin even where the pins of one bus are
+kept together. The 5 um setbacks leave about 100 M5 tracks beside each
+tier for pins that are placed outside the band's span. The south pins take
+a 14 um span at the middle of the south edge, which falls on the mouth of
+the central south channel, and reach the band through it and over the
+macros on M5.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. Routes that leave a tier use M5 and M6 over the
+macros, which block M1 to M4. A routing blockage covers every third M7
+track over the whole die (about 1,320 of them) for the controller's DRAM
+data bus, which runs north-south over the block. East-west routing is not
+reduced by it.
+
+M8 and M9 carry the power grid, in 1.6 um straps at a 21.6 um pitch. The
+standard-cell rows have M1 and M2 rails, joined to the grid through M5, M6
+and M7 straps. On M7 the straps stand only on tracks that the block keeps.
+Over the macros, via stacks go down to the macros' M4 supply stripes. The
+static IR drop must stay within 2% of the supply on each rail, with each
+``fakeram_256x128`` taken at 3.0 mW and each ``fakeram7_256x32`` at
+1.2 mW, which is 62.4 mW of macro power with all of them active.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge and rises through the
+central south channel to the root buffer in the middle of the band. From
+there the tree feeds the west and east port registers, the band's logic
+and the macros. The clock pin of each macro lies at the far end of its pin
+channel, next to the core edge, so each channel has its own leaf buffer
+for its two macros.
+
+The walk loop is launched and captured by metadata macros, so the four
+metadata macros and the two index macros hang on one branch. A buffer
+between the two metadata channels drives one leaf buffer in each, and the
+loop's uncommon part is those two last stages, which gives the budget's
+10 ps of clock OCV. The macros are balanced with the flops on the same
+tree rather than on a separate one, to keep the hold repair on macro inputs
+small.
+
+The port budgets count from the mean clock arrival at the port registers,
+so the insertion delay is not charged to them, but the spread of arrival
+among the registers of one edge is. The port registers of each edge are
+therefore placed along it and fed from one branch. Clock gates are placed
+as the last stage before their registers. ``reg_clk`` has a small separate tree
+at the middle of the south band.
+
+Scan
+~~~~
+
+The flops are swapped for scan flops after the floorplan and stitched into
+12 chains by location after the first global placement. Where a chain
+passes from the ``reg_clk`` tree to the ``clk`` tree, a lockup latch is
+inserted, because the constraints bound the paths between the two clocks
+and check no hold on them. ``scan_en`` is distributed by a buffer tree.
+At 100 MHz and about 1,140 flops a chain, a full load takes about
+11.4 us.
+
+Poison revision
+---------------
+
+The base revision stores the poison bit in the metadata word and the
+mirror header and ties ``rsp_poison`` low. The revision stops a walk at a
+poisoned matching entry and raises ``rsp_poison``, as *Interface*, section
+Lookup gives. It changes three things:
+
+* A new stop term, tag match and ``poison``, joins the walk's stop logic
+  in the loop. The 48 ps kept in the loop budget are for it.
+* The stopping probe carries a poison flag, registered with the probe, that
+  keeps ``merge_unit`` from taking its bytes.
+* The flag travels with the merged line to the response register and
+  drives ``rsp_poison``.
+
+The revision is made after netlist freeze as an ECO on the routed base
+database. The frozen RTL and scripts stay as they are, and the RTL change
+is a patch applied to a copy. Macros, pins, clock tree and power grid are
+frozen, and at most 300 instances are added or moved. New flops join
+existing clock gate leaves and the shortest scan chains, so the chains
+stay balanced within one flop. To make this possible, the base places
+spare gates beside the walk and response logic and keeps room in the rows
+along ``rsp_poison``'s path. The patched netlist is proved equivalent to
+the patched RTL and signed off with the same limits as the base.
+
+Verification
+------------
+
+A self-checking testbench (``tb/wpq_tb.sv``) drives all ports and checks
+all outputs against a SystemVerilog reference model that runs in lockstep
+with the RTL. The model is written from *Interface* and this document. It
+holds the log's contents, the DRAM image of the mirror ring, the
+checkpoints and the home addresses, and predicts each response,
+acknowledgement and DRAM beat as the RTL transfers it, over long random
+streams of writes, lookups, stalls and resets. The method follows the
+cross-level comparison of an RTL design with a reference model over
+endless random streams in *Towards Comprehensive Verification of Hardware
+and Software for RISC-V based Embedded Systems* (section 2, Cross-Level
+Processor Verification), and the per-step state comparison against a model
+in *A formal-based approach for efficient RISC-V processor verification*
+(section 3.1, An end-to-end approach).
+
+The bench selects a run with ``+test=NAME``.
+
+==============  ==============================================================
+Run             Contents
+==============  ==============================================================
+``workload``    Sustained random writes and lookups at full rate over a
+                spread of addresses, with activity for power
+``stalls``      Repeated DRAM write stalls of ``3 x MIRROR_DEPTH`` cycles at
+                the spacing derived in `DRAM write port load`_, with the log
+                occupancy checked to stay bounded
+``hazards``     Writes and lookups of one line in the same cycle and one and
+                two cycles apart, on full buckets, on hot banks, across a
+                drain held by a DRAM stall, and lookups every cycle against
+                pending acknowledgements
+``hot_lines``   A single hot line and a 128-byte stride at full rate
+``resets``      Each reset alone and both together at their minimum length,
+                in mid-traffic, in every cycle of a DRAM transfer and of a
+                register crossing, from a random start state, with an access
+                in the first cycle after each reset ends
+``replay``      Power loss, replay and restart, including torn records, more
+                than eight records of one line, more than 1,024 records, an
+                empty start, and repeated losses
+``power_fail``  Power fail in each state, including before the start command
+                and during replay and header invalidation
+``registers``   All registers, access rules by state, and resets of one
+                domain during an access
+==============  ==============================================================
+
+The runs print these figures, which are held to the targets of the
+specification's limits.
+
+===========================  ============================================  ======
+Figure                       Meaning                                       Target
+===========================  ============================================  ======
+``append_interval``          Mean cycles between accepted writes,          3.0
+                             ``workload``
+``lookup_interval``          Mean cycles between accepted lookups,         3.0
+                             ``workload``
+``stall_append_interval``    Mean cycles between accepted writes through   3.0
+                             stalls of ``3 x MIRROR_DEPTH`` cycles
+``first_probe_latency``      Largest latency of a lookup that ends on its  6
+                             first probe and starts at once
+``lookup_latency``           Largest latency of a lookup that starts at    13
+                             once
+===========================  ============================================  ======
+
+Two Murphi models check the protocol ahead of the walk and append RTL:
+one of the messages (write, acknowledgement, lookup, mirror, drain, power
+fail and replay), and one of the index, walk and drain pipeline cycle by
+cycle with its forwarding and stalls. ``make model`` runs them. Each
+counterexample they give becomes a case of the bench.
+
+RTL freeze
+----------
+
+The outline and the sizing parameter are fixed at RTL freeze from the
+first synthesis and placement. The frozen values replace the planned ones
+below and join the limits.
+
+=============================  ======================  ====================
+Item                           Planned                 Frozen
+=============================  ======================  ====================
+RTL commit                                             open
+``MIRROR_DEPTH``               4                       open
+Standard-cell area             11,500 um2              open
+Placed instances               48,000                  open
+Core                           251.86 um x 302.40 um   open
+Die                            254.02 um x 304.56 um   open
+=============================  ======================  ====================
