@@ -1,0 +1,116 @@
+module pfail_ctrl
+  import wpq_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [20:0]         ring_base,
+
+  input  logic                pwr_fail,
+  input  logic [2:0]          startup_state,
+
+  // work still to finish
+  input  logic                writes_waiting,
+  input  logic                slot_waiting,
+  input  logic                mirror_idle,
+  input  logic                port_busy,
+  input  logic                read_busy,
+
+  input  logic [SEQ_BITS-1:0] oldest_seq,
+  input  logic [SEQ_BITS-1:0] next_seq,
+  input  logic                periodic_request,
+  input  logic                newer_load,
+  input  logic                newer_value,
+
+  output logic                failed,
+  output logic                done,
+  output logic                checkpoint_taken,
+  output logic                drain_enable,
+
+  output logic                checkpoint_valid,
+  output logic [ADDR_BITS-1:0] checkpoint_addr,
+  output logic [LINE_BITS-1:0] checkpoint_line,
+  input  logic                checkpoint_grant,
+  input  logic                checkpoint_accepted
+);
+
+  localparam logic [2:0] STATE_RUN = 3'd4;
+
+  logic        reset;
+  logic        loaded;
+  logic        newer_slot;
+  logic        periodic_pending;
+  logic        final_pending;
+  logic        in_flight;
+  logic        in_flight_final;
+  logic        write_slot;
+  logic [95:0] checkpoint_fields;
+
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n;
+  end
+
+  // sequence state is loaded once the links have opened
+  assign loaded = (startup_state == STATE_RUN);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      failed <= 1'b0;
+      done <= 1'b0;
+      checkpoint_taken <= 1'b0;
+      periodic_pending <= 1'b0;
+      final_pending <= 1'b0;
+      in_flight <= 1'b0;
+      in_flight_final <= 1'b0;
+      newer_slot <= 1'b0;
+    end else begin
+      if (pwr_fail && !failed) begin
+        failed <= 1'b1;
+        final_pending <= loaded;
+      end
+
+      if (periodic_request && loaded && !failed) begin
+        periodic_pending <= 1'b1;
+      end
+
+      if (newer_load) begin
+        newer_slot <= newer_value;
+      end
+
+      // one checkpoint at a time, the final one once every accepted write is mirrored
+      if (checkpoint_grant) begin
+        in_flight <= 1'b1;
+        in_flight_final <= final_pending & failed;
+        newer_slot <= write_slot;
+        if (final_pending && failed) begin
+          final_pending <= 1'b0;
+        end else begin
+          periodic_pending <= 1'b0;
+        end
+      end else if (checkpoint_accepted) begin
+        in_flight <= 1'b0;
+        if (in_flight_final) begin
+          checkpoint_taken <= 1'b1;
+        end
+      end
+
+      if (failed && !done) begin
+        if (checkpoint_accepted && in_flight_final) begin
+          done <= 1'b1;
+        end else if (!final_pending && !in_flight && !port_busy && !read_busy && !loaded) begin
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // a power fail before sequence state is loaded writes nothing, so the old checkpoints stay
+  assign write_slot = ~newer_slot;
+  assign checkpoint_valid = ~in_flight & ((periodic_pending & ~failed) | (final_pending & failed & ~writes_waiting & mirror_idle));
+  assign checkpoint_addr = {ring_base, 2'b11, 10'd0, write_slot};
+  assign checkpoint_fields = {16'd0, CHECKPOINT_MAGIC, next_seq, oldest_seq};
+  assign checkpoint_line = {384'd0, crc_checkpoint(checkpoint_fields), checkpoint_fields};
+
+  // after a power fail the drain only runs to free a slot for an accepted write
+  assign drain_enable = ~failed | slot_waiting;
+
+endmodule
