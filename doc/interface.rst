@@ -220,7 +220,9 @@ address, ``RING_BASE`` times 8,192 (see `Registers`_). The region spans
   which DRAM accepts its home write, and never before.
 * The drain writes a checkpoint after every 256 retired entries, during
   replay too. During replay the checkpoint's next sequence number is the
-  one replay expects next.
+  one replay expects next. A checkpoint takes the place of the drain's
+  next home write, so no home write is offered while a checkpoint waits.
+  This also holds while the drain runs after a power fail.
 
 Mirror ring
 ~~~~~~~~~~~
@@ -270,7 +272,9 @@ Bits      Contents
 A checkpoint is valid when its magic and CRC match. Of two valid
 checkpoints the newer is the one whose oldest live sequence number is
 larger in serial-number arithmetic (their difference taken modulo 2^32 is
-below 2^31). The block writes each checkpoint to the slot that does not
+below 2^31). When neither is newer, replay may take either, since it uses
+only the oldest live sequence number, and the next checkpoint may go to
+either slot. The block writes each checkpoint to the slot that does not
 hold the newer one, so a torn checkpoint leaves the previous one valid.
 After an empty start both slots are written and the next checkpoint goes
 to slot 0.

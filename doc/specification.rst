@@ -367,6 +367,16 @@ sequence check. An empty start cannot bound the old session this way, so
 it invalidates the whole header ring and writes both checkpoint slots
 before the links open.
 
+The window must also stay clear of the records that the newer checkpoint
+still needs. This holds when the ring is at least the window plus the log
+plus the checkpoint period plus one power-fail checkpoint in flight
+(4,096 against 2,048 + 1,024 + 256 + 1). A change of ring size, window or
+checkpoint period must be checked against this rule, because the message
+model finds a lost write as soon as it is broken. For the same reason a
+checkpoint takes the place of the drain's next home write, and the drain
+offers no home write while its checkpoint waits, also when it runs after a
+power fail.
+
 Whenever no replay runs, ``replay_engine`` holds ``dr_rready`` high and
 drops all beats, from the end of reset on. Beats still outstanding from
 before a core reset therefore cannot be taken as checkpoints. The DRAM

@@ -9,6 +9,7 @@ module append_seq
   // host writes, oldest first
   input  logic                   host_valid,
   input  logic [ADDR_BITS-1:0]   host_addr,
+  input  logic [BUCKET_BITS-1:0] host_bucket,
   input  logic [LINE_BITS-1:0]   host_data,
   input  logic [MASK_BITS-1:0]   host_mask,
   input  logic                   host_poison,
@@ -18,12 +19,14 @@ module append_seq
   input  logic                   replay_mode,
   input  logic                   replay_valid,
   input  logic [ADDR_BITS-1:0]   replay_addr,
+  input  logic [BUCKET_BITS-1:0] replay_bucket,
   input  logic [LINE_BITS-1:0]   replay_data,
   input  logic [MASK_BITS-1:0]   replay_mask,
   input  logic                   replay_poison,
   input  logic [SEQ_BITS-1:0]    replay_seq,
   output logic                   replay_pop,
   output logic                   replay_written,
+  input  logic                   replay_check,
 
   input  logic                   seq_load,
   input  logic [SEQ_BITS-1:0]    seq_load_value,
@@ -67,6 +70,7 @@ module append_seq
   output logic [MASK_BITS-1:0]   mirror_mask,
   output logic                   mirror_poison,
   output logic                   crc_valid,
+  output logic                   crc_host,
   output logic [31:0]            crc
 );
 
@@ -80,6 +84,8 @@ module append_seq
   logic [SEQ_BITS-1:0]    stamp;
 
   logic [SLOT_BITS:0]     reuse_head;
+  logic [SLOT_BITS:0]     reuse_head_next;
+  logic [SLOT_BITS:0]     occupied_next;
   logic [15:0]            retire_delay;
   logic                   log_full;
 
@@ -92,6 +98,7 @@ module append_seq
   logic                   complete;
   logic                   entry_replayed;
   logic [1:0]             wait_count;
+  logic [1:0]             host_launch;
 
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
@@ -106,21 +113,25 @@ module append_seq
   assign stamp = replay_mode ? replay_seq : next_seq;
 
   // the bucket word is read once the write reaches the head
-  assign index_bucket = bucket_of(source_addr);
+  assign index_bucket = replay_mode ? replay_bucket : host_bucket;
   assign index_read = init_done & source_valid & ~index_word_ready;
 
   // a freed slot is held back for 16 cycles, so a walk under way never sees it rewritten
+  assign reuse_head_next = reuse_head + {10'd0, retire_delay[15]};
+  assign occupied_next = tail_next - reuse_head_next;
+
+  // log full, registered from the next positions so it is exact in the following cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_delay <= '0;
       reuse_head <= '0;
+      log_full <= 1'b0;
     end else begin
       retire_delay <= {retire_delay[14:0], retire};
-      reuse_head <= reuse_head + {10'd0, retire_delay[15]};
+      reuse_head <= reuse_head_next;
+      log_full <= occupied_next[SLOT_BITS];
     end
   end
-
-  assign log_full = (tail[SLOT_BITS] != reuse_head[SLOT_BITS]) & (tail[SLOT_BITS-1:0] == reuse_head[SLOT_BITS-1:0]);
 
   // allocation
   assign alloc = init_done & source_valid & index_word_ready & ~index_block & ~pending_valid & ~log_full
@@ -211,17 +222,27 @@ module append_seq
     end
   end
 
-  // mirror record and its crc
+  // mirror record and crc, the same unit also checks replayed records (they never meet host writes)
   assign mirror_push = alloc & ~replay_mode;
   assign mirror_addr = source_addr;
   assign mirror_data = source_data;
   assign mirror_mask = source_mask;
   assign mirror_poison = source_poison;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      host_launch <= '0;
+    end else begin
+      host_launch <= {host_launch[0], mirror_push};
+    end
+  end
+
+  assign crc_host = host_launch[1];
+
   crc32_unit u_crc (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (mirror_push),
+    .in_valid  (mirror_push | (replay_mode & replay_check)),
     .in_data   (source_data),
     .in_mask   (source_mask),
     .in_seq    (stamp),

@@ -43,6 +43,7 @@ module drain_engine
   logic [SLOT_BITS:0]     next_read;
   logic [SLOT_BITS:0]     ready_limit;
   logic                   start_read;
+  logic                   read_done;
   logic                   fill_free;
   logic                   reading;
   logic                   read_buffer;
@@ -70,6 +71,7 @@ module drain_engine
   logic [BUCKET_BITS-1:0] bucket_fifo [4];
   logic [1:0]             fifo_write;
   logic [1:0]             fifo_read;
+  logic [1:0]             fifo_read_next;
 
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
@@ -87,7 +89,8 @@ module drain_engine
   // two beat buffers, so the next entry is read while a home write waits for the port
   assign fill_free = (~meta_held[fill_ptr] & ~data_held[fill_ptr] | (beat_grant & (out_ptr == fill_ptr)))
                    & ~(meta_arrive & (meta_arrive_buffer == fill_ptr)) & ~(data_arrive & (data_arrive_buffer == fill_ptr));
-  assign start_read = enable & ~reading & fill_free & (next_read != ready_limit)
+  assign read_done = reading & (meta_requested | (|read_meta_grant)) & (data_requested | (|read_data_grant));
+  assign start_read = enable & (~reading | read_done) & fill_free & (next_read != ready_limit)
                     & ~(pending_valid & (pending_slot == next_read[SLOT_BITS-1:0]));
   assign read_row = row;
 
@@ -118,7 +121,7 @@ module drain_engine
       end else if (reading) begin
         meta_requested <= meta_requested | (|read_meta_grant);
         data_requested <= data_requested | (|read_data_grant);
-        reading <= ~((meta_requested | (|read_meta_grant)) & (data_requested | (|read_data_grant)));
+        reading <= ~read_done;
       end
       meta_arrive <= |read_meta_grant;
       data_arrive <= |read_data_grant;
@@ -206,6 +209,8 @@ module drain_engine
   assign beat_line = buffer_line[out_ptr];
 
   // home writes granted but not yet accepted
+  assign fifo_read_next = fifo_read + {1'b0, beat_accepted};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_write <= '0;
@@ -226,9 +231,16 @@ module drain_engine
     end
   end
 
-  // retirement, the cycle after acceptance is seen
+  // retire in the cycle after acceptance is seen, with the oldest bucket held in a register
   assign retire_valid = beat_accepted;
-  assign retire_bucket = bucket_fifo[fifo_read];
+
+  always_ff @(posedge clk) begin
+    if (beat_grant && fifo_write == fifo_read_next) begin
+      retire_bucket <= bucket_of(buffer_meta[out_ptr].tag);
+    end else begin
+      retire_bucket <= bucket_fifo[fifo_read_next];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -16,18 +16,20 @@ module host_write_if
   // oldest first
   output logic [1:0]           entry_valid,
   output logic [ADDR_BITS-1:0] head_addr,
+  output logic [BUCKET_BITS-1:0] head_bucket,
   output logic [LINE_BITS-1:0] head_data,
   output logic [MASK_BITS-1:0] head_mask,
   output logic                 head_poison,
-  output logic [ADDR_BITS-1:0] second_addr,
+  output logic [BUCKET_BITS-1:0] second_bucket,
   input  logic                 pop,
 
   output logic [1:0]           pending_next
 );
 
   typedef struct packed {
-    logic [ADDR_BITS-1:0] addr;
-    logic [LINE_BITS-1:0] data;
+    logic [ADDR_BITS-1:0]   addr;
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [LINE_BITS-1:0]   data;
     logic [MASK_BITS-1:0] mask;
     logic                 poison;
   } write_t;
@@ -75,7 +77,7 @@ module host_write_if
     write_t stored;
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= '{addr: hw_addr, data: hw_data, mask: hw_mask, poison: hw_poison};
+      stored <= '{addr: hw_addr, bucket: bucket_of(hw_addr), data: hw_data, mask: hw_mask, poison: hw_poison};
     end
 
     assign entry[e] = stored;
@@ -86,6 +88,7 @@ module host_write_if
   assign head_data = entry[read_ptr].data;
   assign head_mask = entry[read_ptr].mask;
   assign head_poison = entry[read_ptr].poison;
-  assign second_addr = entry[~read_ptr].addr;
+  assign head_bucket = entry[read_ptr].bucket;
+  assign second_bucket = entry[~read_ptr].bucket;
 
 endmodule

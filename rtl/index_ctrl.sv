@@ -56,12 +56,6 @@ module index_ctrl
   logic [31:0]            index1_rdata;
 
   logic [COUNT_BITS-1:0]  count [512];
-  logic [7:0]             increment_high;
-  logic [7:0]             increment_mid;
-  logic [7:0]             increment_low;
-  logic [7:0]             decrement_high;
-  logic [7:0]             decrement_mid;
-  logic [7:0]             decrement_low;
 
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
@@ -125,7 +119,7 @@ module index_ctrl
     append_room <= count[append_bucket] < COUNT_BITS'(BUCKET_LIMIT);
   end
 
-  // append macro: append reads, append writes and the clear
+  // append macro with append reads, append writes and the clear
   assign index0_ce = init_active | append_read | append_alloc;
   assign index0_we = init_active | append_alloc;
   assign index0_addr = init_active ? init_addr : (append_alloc ? held_bucket[8:1] : append_bucket[8:1]);
@@ -140,7 +134,7 @@ module index_ctrl
     .rdata (index0_rdata)
   );
 
-  // lookup macro: lookup reads first, an allocation that meets one waits a cycle
+  // lookup macro, where a lookup read comes first and an allocation that meets one waits a cycle
   assign index1_ce = init_active | lookup_read | pending_valid | append_alloc;
   assign index1_we = init_active | (~lookup_read & (pending_valid | append_alloc));
 
@@ -201,24 +195,13 @@ module index_ctrl
   assign lookup_newest = lookup_bucket_q[0] ? lookup_word[19:10] : lookup_word[9:0];
   assign lookup_count = count[lookup_bucket_q];
 
-  // live counts, selected through three one-hot groups of the bucket number
-  function automatic logic [7:0] one_hot(input logic [2:0] value);
-    return 8'd1 << value;
-  endfunction
-
-  assign increment_high = append_alloc ? one_hot(held_bucket[8:6]) : 8'd0;
-  assign increment_mid = one_hot(held_bucket[5:3]);
-  assign increment_low = one_hot(held_bucket[2:0]);
-  assign decrement_high = retire_valid ? one_hot(retire_bucket[8:6]) : 8'd0;
-  assign decrement_mid = one_hot(retire_bucket[5:3]);
-  assign decrement_low = one_hot(retire_bucket[2:0]);
-
+  // live counts
   for (genvar i = 0; i < 512; i++) begin : g_count
     logic increment;
     logic decrement;
 
-    assign increment = increment_high[i / 64] & increment_mid[(i / 8) % 8] & increment_low[i % 8];
-    assign decrement = decrement_high[i / 64] & decrement_mid[(i / 8) % 8] & decrement_low[i % 8];
+    assign increment = append_alloc & (held_bucket == i[8:0]);
+    assign decrement = retire_valid & (retire_bucket == i[8:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin

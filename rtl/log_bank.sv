@@ -2,8 +2,11 @@ module log_bank (
   input  logic         clk,
 
   // walk probes, highest priority
-  input  logic         walk_meta_sel,
-  input  logic [7:0]   walk_meta_row,
+  input  logic         walk_continue,
+  input  logic         walk_prev_sel,
+  input  logic [7:0]   walk_prev_row,
+  input  logic         walk_start_sel,
+  input  logic [7:0]   walk_start_row,
   input  logic         walk_data_sel,
   input  logic [7:0]   walk_data_row,
 
@@ -33,21 +36,27 @@ module log_bank (
   logic         data_ce;
   logic         data_we;
   logic [7:0]   data_addr;
+  logic         walk_meta_sel;
+  logic         other_req;
+  logic [7:0]   other_row;
 
-  // metadata port
+  // both outcomes of the walk's stop decision are prepared at the metadata port, so the decision
+  // arrives last at the macro pins
+  assign walk_meta_sel = walk_continue ? walk_prev_sel : walk_start_sel;
   assign write_meta_grant = write_meta_req & ~walk_meta_sel;
   assign read_meta_grant = read_meta_req & ~walk_meta_sel & ~write_meta_req;
-  assign meta_ce = walk_meta_sel | write_meta_req | read_meta_req;
-  assign meta_we = write_meta_grant;
+  assign other_req = write_meta_req | read_meta_req;
+  assign other_row = write_meta_req ? write_row : read_row;
 
-  // the walk select arrives last, so it steers the final stage of the address mux
   always_comb begin
-    if (walk_meta_sel) begin
-      meta_addr = walk_meta_row;
-    end else if (write_meta_req) begin
-      meta_addr = write_row;
+    if (walk_continue) begin
+      meta_ce = walk_prev_sel | other_req;
+      meta_we = write_meta_req & ~walk_prev_sel;
+      meta_addr = walk_prev_sel ? walk_prev_row : other_row;
     end else begin
-      meta_addr = read_row;
+      meta_ce = walk_start_sel | other_req;
+      meta_we = write_meta_req & ~walk_start_sel;
+      meta_addr = walk_start_sel ? walk_start_row : other_row;
     end
   end
 

@@ -10,19 +10,27 @@ module lookup_if
   output logic                 lk_ready,
   input  logic [ADDR_BITS-1:0] lk_addr,
 
-  // log position of the first write accepted after the lookup
+  // Log position of the first write accepted after the lookup, and the writes before it still to
+  // be allocated. A write accepted with the lookup counts as before it.
   input  logic [SLOT_BITS:0]   write_limit,
+  input  logic [1:0]           write_pending,
+  input  logic                 write_pop,
 
   output logic                 head_valid,
   output logic [ADDR_BITS-1:0] head_addr,
+  output logic [BUCKET_BITS-1:0] head_bucket,
   output logic [SLOT_BITS:0]   head_limit,
+  output logic [1:0]           head_earlier,
   input  logic                 pop
 );
 
   typedef struct packed {
-    logic [ADDR_BITS-1:0] addr;
-    logic [SLOT_BITS:0]   limit;
+    logic [ADDR_BITS-1:0]   addr;
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [SLOT_BITS:0]     limit;
   } lookup_t;
+
+  logic [1:0] earlier [2];
 
   logic       reset;
   logic       accept;
@@ -65,14 +73,24 @@ module lookup_if
     lookup_t stored;
 
     always_ff @(posedge entry_clk[e]) begin
-      stored <= '{addr: lk_addr, limit: write_limit};
+      stored <= '{addr: lk_addr, bucket: bucket_of(lk_addr), limit: write_limit};
     end
 
     assign entry[e] = stored;
+
+    always_ff @(posedge clk) begin
+      if (accept && write_ptr == e[0]) begin
+        earlier[e] <= write_pending;
+      end else if (write_pop && earlier[e] != 2'd0) begin
+        earlier[e] <= earlier[e] - 2'd1;
+      end
+    end
   end
 
   assign head_valid = occupancy != 2'd0;
   assign head_addr = entry[read_ptr].addr;
+  assign head_bucket = entry[read_ptr].bucket;
   assign head_limit = entry[read_ptr].limit;
+  assign head_earlier = earlier[read_ptr];
 
 endmodule

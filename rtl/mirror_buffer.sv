@@ -43,7 +43,7 @@ module mirror_buffer
   output logic                 idle
 );
 
-  localparam int RECORDS = 2 * MIRROR_DEPTH;
+  localparam int RECORDS = MIRROR_DEPTH + 2;
   localparam int DATA_PTR_BITS = $clog2(MIRROR_DEPTH);
   localparam int RECORD_PTR_BITS = $clog2(RECORDS);
 
@@ -71,6 +71,9 @@ module mirror_buffer
 
   // record counts, modulo 32
   logic [4:0]                 pushed;
+  logic [4:0]                 pushed_next;
+  logic [4:0]                 data_issued_next;
+  logic [4:0]                 header_issued_next;
   logic [4:0]                 crc_done;
   logic [4:0]                 data_issued;
   logic [4:0]                 data_taken;
@@ -106,7 +109,18 @@ module mirror_buffer
     return {64'd0, HEADER_MAGIC, 13'd0, fields.poison, fields.addr, fields.mask, check, seq};
   endfunction
 
-  assign room = (5'(pushed - data_issued) < 5'(MIRROR_DEPTH)) & (5'(pushed - header_issued) < 5'(RECORDS));
+  // room for one more record, registered from the next counts so it is exact in the following cycle
+  assign pushed_next = pushed + {4'd0, push};
+  assign data_issued_next = data_issued + {4'd0, data_grant};
+  assign header_issued_next = header_issued + (header_grant ? (lone ? 5'd1 : 5'd2) : 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b0;
+    end else begin
+      room <= (5'(pushed_next - data_issued_next) < 5'(MIRROR_DEPTH)) & (5'(pushed_next - header_issued_next) < 5'(RECORDS));
+    end
+  end
   assign idle = (pushed == acked);
 
   // data slots
@@ -169,13 +183,13 @@ module mirror_buffer
     assign header_crc[e] = stored_crc;
   end
 
-  // an even header waits for its odd partner unless the port is free
   assign header_ready = crc_done - header_issued;
   assign header_next = record_step(header_read);
+  // an even header alone is held for its partner until promoted, or the odd one would need a beat of its own
   assign lone = header_seq[0] | (header_ready == 5'd1);
-  assign header_valid = (header_ready != 5'd0);
-  assign header_pair = ~lone;
   assign header_promoted = lone & (lone_wait == 3'd7);
+  assign header_valid = (header_ready != 5'd0) & (~lone | header_seq[0] | header_promoted);
+  assign header_pair = ~lone;
   assign header_addr = {ring_base, 2'b10, header_seq[11:1]};
   always_comb begin
     first_fields = header[0];
@@ -231,27 +245,27 @@ module mirror_buffer
       if (push) begin
         slot_write <= slot_step(slot_write);
         header_write <= record_step(header_write);
-        pushed <= pushed + 5'd1;
       end
+      pushed <= pushed_next;
       if (crc_valid) begin
         crc_write <= record_step(crc_write);
         crc_done <= crc_done + 5'd1;
       end
       if (data_grant) begin
         slot_read <= slot_step(slot_read);
-        data_issued <= data_issued + 5'd1;
       end
       if (header_grant) begin
         header_read <= lone ? header_next : record_step(header_next);
-        header_issued <= header_issued + (lone ? 5'd1 : 5'd2);
       end
+      data_issued <= data_issued_next;
+      header_issued <= header_issued_next;
       if (data_accepted) begin
         data_taken <= data_taken + 5'd1;
       end
       if (header_accepted) begin
         header_taken <= header_taken + (header_accepted_pair ? 5'd2 : 5'd1);
       end
-      if (!header_valid || !lone || header_grant) begin
+      if (header_ready == 5'd0 || !lone || header_grant) begin
         lone_wait <= '0;
       end else if (lone_wait != 3'd7) begin
         lone_wait <= lone_wait + 3'd1;

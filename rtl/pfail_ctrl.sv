@@ -33,10 +33,13 @@ module pfail_ctrl
   input  logic                checkpoint_accepted
 );
 
+  localparam logic [2:0] STATE_REPLAY = 3'd2;
+  localparam logic [2:0] STATE_CLEAR = 3'd3;
   localparam logic [2:0] STATE_RUN = 3'd4;
 
   logic        reset;
   logic        loaded;
+  logic        counting;
   logic        newer_slot;
   logic        periodic_pending;
   logic        final_pending;
@@ -49,8 +52,9 @@ module pfail_ctrl
     reset <= ~rst_n;
   end
 
-  // sequence state is loaded once the links have opened
+  // sequence state is loaded once the links have opened, and retirements count from replay on
   assign loaded = (startup_state == STATE_RUN);
+  assign counting = (startup_state == STATE_REPLAY) | (startup_state == STATE_CLEAR) | loaded;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,7 +72,7 @@ module pfail_ctrl
         final_pending <= loaded;
       end
 
-      if (periodic_request && loaded && !failed) begin
+      if (periodic_request && counting && !failed) begin
         periodic_pending <= 1'b1;
       end
 
@@ -111,6 +115,12 @@ module pfail_ctrl
   assign checkpoint_line = {384'd0, crc_checkpoint(checkpoint_fields), checkpoint_fields};
 
   // after a power fail the drain only runs to free a slot for an accepted write
-  assign drain_enable = ~failed | slot_waiting;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_enable <= 1'b0;
+    end else begin
+      drain_enable <= ~(failed | pwr_fail) | (slot_waiting & loaded);
+    end
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module reg_cdc (
   // core domain
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   output logic        access,
   output logic        access_we,
@@ -29,8 +30,9 @@ module reg_cdc (
   logic        request_seen;
   logic        ack;
   logic [31:0] rdata;
+  logic        rdata_clk;
 
-  // register side: request held until the acknowledge is seen, then released
+  // register side holds the request until the acknowledge is seen
   always_ff @(posedge reg_clk) begin
     reg_reset <= ~reg_rst_n;
   end
@@ -55,7 +57,7 @@ module reg_cdc (
   assign done = request & ack_seen;
   assign done_rdata = rdata;
 
-  // core side: the payload is stable while the request is up
+  // core side, the payload is stable while the request is up
   always_ff @(posedge clk) begin
     core_reset <= ~rst_n;
   end
@@ -81,10 +83,15 @@ module reg_cdc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      rdata <= access_rdata;
-    end
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata <= access_rdata;
   end
 
 endmodule

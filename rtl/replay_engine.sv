@@ -29,11 +29,15 @@ module replay_engine
   output logic                 replay_mode,
   output logic                 record_valid,
   output logic [ADDR_BITS-1:0] record_addr,
+  output logic [BUCKET_BITS-1:0] record_bucket,
   output logic [LINE_BITS-1:0] record_data,
   output logic [MASK_BITS-1:0] record_mask,
   output logic                 record_poison,
   output logic [SEQ_BITS-1:0]  record_seq,
   input  logic                 record_pop,
+  output logic                 record_check,
+  input  logic                 check_valid,
+  input  logic [31:0]          check_crc,
 
   // ring clearing
   output logic                 clear_valid,
@@ -65,6 +69,7 @@ module replay_engine
   localparam logic [1:0] STOP_CRC = 2'd3;
 
   logic                 reset;
+  logic [2:0]           state_next;
 
   // read requests
   logic                 issue;
@@ -87,8 +92,12 @@ module replay_engine
 
   // checkpoints
   logic [1:0]           parsed_checkpoints;
+  logic                 decide;
   logic                 slot0_valid;
   logic [SEQ_BITS-1:0]  slot0_oldest;
+  logic                 slot1_valid;
+  logic [SEQ_BITS-1:0]  slot1_oldest;
+  logic [SEQ_BITS-1:0]  chosen_oldest;
   logic                 head_valid_checkpoint;
   logic [SEQ_BITS-1:0]  head_oldest;
   // only the sign of the serial difference is used
@@ -105,10 +114,10 @@ module replay_engine
   logic [255:0]         half;
   // verilator lint_on UNUSEDSIGNAL
   logic                 header_valid;
+  logic                 header_load;
+  logic                 header_clk;
   logic [SEQ_BITS-1:0]  header_crc;
   logic                 crc_started;
-  logic                 crc_valid;
-  logic [31:0]          crc;
   logic                 stop;
   logic [1:0]           stop_code;
 
@@ -116,6 +125,7 @@ module replay_engine
   logic [11:0]          clear_issued;
   logic [11:0]          clear_taken;
   logic [11:0]          clear_total;
+  logic [10:0]          clear_header;
   logic                 clear_checkpoints;
   logic [10:0]          clear_first;
   logic                 clear_odd;
@@ -126,50 +136,59 @@ module replay_engine
     reset <= ~rst_n;
   end
 
-  assign replay_mode = (state == STATE_REPLAY);
   assign links_open = (state == STATE_RUN) & ~failed;
 
   // start-up states
+  always_comb begin
+    state_next = state;
+    case (state)
+      STATE_INIT: begin
+        if (init_done) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      STATE_IDLE, STATE_NO_CHECKPOINT: begin
+        if (start_empty) begin
+          state_next = STATE_CLEAR;
+        end else if (start_replay) begin
+          state_next = STATE_REPLAY;
+        end
+      end
+      STATE_REPLAY: begin
+        if (records_phase && stop) begin
+          state_next = STATE_CLEAR;
+        end else if (decide && !slot0_valid && !slot1_valid) begin
+          state_next = STATE_NO_CHECKPOINT;
+        end
+      end
+      STATE_CLEAR: begin
+        if (clear_taken == clear_total) begin
+          state_next = STATE_RUN;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // replay mode steers the append sequencer's source, so it comes straight from a register
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= STATE_INIT;
+      replay_mode <= 1'b0;
       replay_stop <= 2'd0;
     end else begin
-      case (state)
-        STATE_INIT: begin
-          if (init_done) begin
-            state <= STATE_IDLE;
-          end
-        end
-        STATE_IDLE, STATE_NO_CHECKPOINT: begin
-          if (start_empty) begin
-            state <= STATE_CLEAR;
-          end else if (start_replay) begin
-            state <= STATE_REPLAY;
-            replay_stop <= 2'd0;
-          end
-        end
-        STATE_REPLAY: begin
-          if (records_phase && stop) begin
-            state <= STATE_CLEAR;
-            replay_stop <= stop_code;
-          end else if (!records_phase && parsed_checkpoints == 2'd1 && fifo_count != 2'd0
-                       && !slot0_valid && !head_valid_checkpoint) begin
-            state <= STATE_NO_CHECKPOINT;
-          end
-        end
-        STATE_CLEAR: begin
-          if (clear_taken == clear_total) begin
-            state <= STATE_RUN;
-          end
-        end
-        default: begin
-        end
-      endcase
+      state <= state_next;
+      replay_mode <= (state_next == STATE_REPLAY);
+      if (state == STATE_REPLAY && state_next == STATE_CLEAR) begin
+        replay_stop <= stop_code;
+      end else if (state_next == STATE_REPLAY && state != STATE_REPLAY) begin
+        replay_stop <= 2'd0;
+      end
     end
   end
 
-  // read requests: both checkpoint slots, then header and data beat of each record
+  // read requests for both checkpoint slots, then the header and data beat of each record
   assign issue_ok = replay_mode & ~failed & ~stop & (reserved != 2'd2)
                   & ((issued_checkpoints != 2'd2) | records_phase);
   assign issue = issue_ok & (~dr_valid | dr_ready);
@@ -214,8 +233,8 @@ module replay_engine
     if (issue) begin
       dr_addr <= issue_addr;
     end
-    if (!records_phase && parsed_checkpoints == 2'd1 && fifo_count != 2'd0) begin
-      issue_seq <= choose_slot1 ? head_oldest : slot0_oldest;
+    if (decide) begin
+      issue_seq <= chosen_oldest;
     end else if (issue && issued_checkpoints == 2'd2 && issue_data) begin
       issue_seq <= issue_seq + 32'd1;
     end
@@ -262,20 +281,21 @@ module replay_engine
   // checkpoint slots
   assign head_valid_checkpoint = (head[79:64] == CHECKPOINT_MAGIC) & (head[127:96] == crc_checkpoint(head[95:0]));
   assign head_oldest = head[31:0];
-  assign oldest_difference = head_oldest - slot0_oldest;
-  assign choose_slot1 = head_valid_checkpoint & (~slot0_valid | ~oldest_difference[31]);
 
   always_ff @(posedge clk) begin
     if (reset || !replay_mode) begin
       parsed_checkpoints <= '0;
       records_phase <= 1'b0;
       slot0_valid <= 1'b0;
-    end else if (!records_phase && fifo_count != 2'd0) begin
+      slot1_valid <= 1'b0;
+    end else if (decide) begin
+      records_phase <= slot0_valid | slot1_valid;
+    end else if (!records_phase && parsed_checkpoints != 2'd2 && fifo_count != 2'd0) begin
       parsed_checkpoints <= parsed_checkpoints + 2'd1;
       if (parsed_checkpoints == 2'd0) begin
         slot0_valid <= head_valid_checkpoint;
       end else begin
-        records_phase <= slot0_valid | head_valid_checkpoint;
+        slot1_valid <= head_valid_checkpoint;
       end
     end
   end
@@ -284,9 +304,18 @@ module replay_engine
     if (!records_phase && fifo_count != 2'd0 && parsed_checkpoints == 2'd0) begin
       slot0_oldest <= head_oldest;
     end
+    if (!records_phase && fifo_count != 2'd0 && parsed_checkpoints == 2'd1) begin
+      slot1_oldest <= head_oldest;
+    end
   end
 
-  // records: header half of the expected sequence number, then its data beat
+  // the newer of two valid slots by serial-number order, slot 1 on a tie
+  assign decide = replay_mode & ~records_phase & (parsed_checkpoints == 2'd2);
+  assign oldest_difference = slot1_oldest - slot0_oldest;
+  assign choose_slot1 = slot1_valid & (~slot0_valid | ~oldest_difference[31]);
+  assign chosen_oldest = choose_slot1 ? slot1_oldest : slot0_oldest;
+
+  // records, the header half of the expected sequence number and then its data beat
   assign half = expected[0] ? head[511:256] : head[255:0];
 
   always_comb begin
@@ -300,7 +329,7 @@ module replay_engine
         stop = 1'b1;
         stop_code = STOP_SEQ;
       end
-    end else if (crc_valid && crc != header_crc) begin
+    end else if (check_valid && check_crc != header_crc) begin
       stop = 1'b1;
     end
   end
@@ -308,7 +337,7 @@ module replay_engine
   always_comb begin
     fifo_pop = 1'b0;
     if (!records_phase) begin
-      fifo_pop = (fifo_count != 2'd0);
+      fifo_pop = (fifo_count != 2'd0) & (parsed_checkpoints != 2'd2);
     end else if (!header_valid) begin
       fifo_pop = (fifo_count != 2'd0) & ~stop;
     end else begin
@@ -334,27 +363,35 @@ module replay_engine
       end
       if (record_pop) begin
         record_valid <= 1'b0;
-      end else if (crc_valid && crc == header_crc) begin
+      end else if (check_valid && check_crc == header_crc) begin
         record_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (records_phase && fifo_count != 2'd0 && !header_valid) begin
-      record_mask <= half[127:64];
-      record_addr <= half[161:128];
-      record_poison <= half[162];
-      header_crc <= half[63:32];
-    end
+  assign header_load = records_phase & (fifo_count != 2'd0) & ~header_valid;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    record_mask <= half[127:64];
+    record_addr <= half[161:128];
+    record_bucket <= bucket_of(half[161:128]);
+    record_poison <= half[162];
+    header_crc <= half[63:32];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       expected <= '0;
       replay_count <= '0;
-    end else if (!records_phase && fifo_count != 2'd0 && parsed_checkpoints == 2'd1 && replay_mode) begin
-      expected <= choose_slot1 ? head_oldest : slot0_oldest;
+    end else if (decide) begin
+      expected <= chosen_oldest;
     end else if (record_pop) begin
       expected <= expected + 32'd1;
       replay_count <= replay_count + 32'd1;
@@ -364,18 +401,9 @@ module replay_engine
   assign record_data = head;
   assign record_seq = expected;
 
-  crc32_unit u_crc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (header_valid & (fifo_count != 2'd0) & ~crc_started),
-    .in_data   (head),
-    .in_mask   (record_mask),
-    .in_seq    (expected),
-    .in_poison (record_poison),
-    .in_addr   (record_addr),
-    .out_valid (crc_valid),
-    .out_crc   (crc)
-  );
+  // the crc of the record is computed by the append sequencer's unit
+  assign record_check = header_valid & (fifo_count != 2'd0) & ~crc_started;
+
 
   // sequence state handed to the rest of the block
   always_ff @(posedge clk) begin
@@ -387,9 +415,9 @@ module replay_engine
       seq_load <= ((state == STATE_IDLE) | (state == STATE_NO_CHECKPOINT)) & start_empty
                 | (replay_mode & records_phase & stop);
       oldest_load <= ((state == STATE_IDLE) | (state == STATE_NO_CHECKPOINT)) & start_empty
-                   | (replay_mode & ~records_phase & (parsed_checkpoints == 2'd1) & (fifo_count != 2'd0));
+                   | (decide & (slot0_valid | slot1_valid));
       newer_load <= ((state == STATE_IDLE) | (state == STATE_NO_CHECKPOINT)) & start_empty
-                  | (replay_mode & ~records_phase & (parsed_checkpoints == 2'd1) & (fifo_count != 2'd0));
+                  | (decide & (slot0_valid | slot1_valid));
     end
   end
 
@@ -398,15 +426,16 @@ module replay_engine
       seq_load_value <= first_seq;
       oldest_load_value <= first_seq;
       newer_value <= 1'b1;
-    end else if (replay_mode && !records_phase) begin
-      oldest_load_value <= choose_slot1 ? head_oldest : slot0_oldest;
+    end else if (decide) begin
+      oldest_load_value <= chosen_oldest;
       newer_value <= choose_slot1;
     end else begin
       seq_load_value <= expected;
     end
   end
 
-  // clearing: invalid headers, then both checkpoint slots after an empty start
+  // Clearing. An empty start first zeroes both checkpoint slots, then invalidates every header beat,
+  // then writes both slots, so a power loss part way leaves no valid checkpoint of the old session.
   always_ff @(posedge clk) begin
     if (reset) begin
       clear_issued <= '0;
@@ -442,17 +471,22 @@ module replay_engine
     end
   end
 
-  assign clear_total = clear_checkpoints ? 12'd2050 : (clear_odd ? 12'd1025 : 12'd1024);
+  assign clear_total = clear_checkpoints ? 12'd2052 : (clear_odd ? 12'd1025 : 12'd1024);
   assign clear_valid = (state == STATE_CLEAR) & ~failed & (clear_issued != clear_total);
   assign clear_fields = {16'd0, CHECKPOINT_MAGIC, clear_seq, clear_seq};
+  assign clear_header = clear_checkpoints ? clear_issued[10:0] - 11'd2 : clear_issued[10:0];
 
   always_comb begin
-    if (clear_checkpoints && clear_issued[11]) begin
+    if (clear_checkpoints && clear_issued < 12'd2) begin
+      clear_addr = {ring_base, 2'b11, 10'd0, clear_issued[0]};
+      clear_line = '0;
+      clear_be = '1;
+    end else if (clear_checkpoints && clear_issued >= 12'd2050) begin
       clear_addr = {ring_base, 2'b11, 10'd0, clear_issued[0]};
       clear_line = {384'd0, crc_checkpoint(clear_fields), clear_fields};
       clear_be = '1;
     end else begin
-      clear_addr = {ring_base, 2'b10, clear_first + clear_issued[10:0]};
+      clear_addr = {ring_base, 2'b10, clear_first + clear_header};
       clear_line = '0;
       clear_be = (clear_odd && clear_issued == 12'd0) ? {{32{1'b1}}, 32'd0} : '1;
     end

@@ -37,91 +37,44 @@ module response_if
 
   logic                reset;
 
-  logic                transport_valid;
-  result_t             transport;
-  logic                transport_clk;
-
   result_t             queue [DEPTH];
   logic [DEPTH-1:0]    queue_clk;
   logic [PTR_BITS-1:0] queue_head;
   logic [PTR_BITS-1:0] queue_tail;
   logic [PTR_BITS:0]   queue_count;
-  logic                queue_push;
-  logic                queue_pop;
+  result_t             queue_first;
 
   logic [SEQ_BITS-1:0] ack_seq;
   logic [5:0]          ack_pending;
+  logic [5:0]          ack_pending_more;
+  logic [5:0]          ack_pending_less;
   logic [3:0]          ack_wait;
   logic                output_free;
   logic                output_load;
   logic                load_lookup;
   logic                load_ack;
   logic                output_clk;
-  result_t             queue_first;
 
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
   end
 
-  // transport stage toward the west edge
-  clock_gate u_transport_gate (
-    .clk         (clk),
-    .enable      (result_valid),
-    .test_enable (test_enable),
-    .gated_clk   (transport_clk)
-  );
-
-  always_ff @(posedge transport_clk) begin
-    transport <= '{line: result_line, coverage: result_cover};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      transport_valid <= 1'b0;
-    end else begin
-      transport_valid <= result_valid;
-    end
-  end
-
-  // output register and lookup queue
-  assign output_free = ~rsp_valid | rsp_ready;
-  assign queue_pop = output_free & (queue_count != '0);
-  assign queue_push = transport_valid & ~(output_free & (queue_count == '0));
-  assign load_lookup = output_free & ((queue_count != '0) | transport_valid);
-  assign load_ack = output_free & ~load_lookup & (ack_pending != 6'd0);
-  assign output_load = load_lookup | load_ack;
-
+  // every result is carried to the west edge in a queue entry, one per walk credit
   for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+    result_t stored;
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push & (queue_tail == PTR_BITS'(e))),
+      .enable      (result_valid & (queue_tail == PTR_BITS'(e))),
       .test_enable (test_enable),
       .gated_clk   (queue_clk[e])
     );
 
-    result_t stored;
-
     always_ff @(posedge queue_clk[e]) begin
-      stored <= transport;
+      stored <= '{line: result_line, coverage: result_cover};
     end
 
     assign queue[e] = stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_tail <= (queue_tail == PTR_BITS'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_head <= (queue_head == PTR_BITS'(DEPTH - 1)) ? '0 : queue_head + 1'b1;
-      end
-      queue_count <= queue_count + (PTR_BITS+1)'(queue_push) - (PTR_BITS+1)'(queue_pop);
-    end
   end
 
   always_comb begin
@@ -130,6 +83,28 @@ module response_if
       if (queue_head == PTR_BITS'(e)) begin
         queue_first = queue[e];
       end
+    end
+  end
+
+  // lookups first, then acknowledgements
+  assign output_free = ~rsp_valid | rsp_ready;
+  assign load_lookup = output_free & (queue_count != '0);
+  assign load_ack = output_free & (queue_count == '0) & (ack_pending != 6'd0);
+  assign output_load = load_lookup | load_ack;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (result_valid) begin
+        queue_tail <= (queue_tail == PTR_BITS'(DEPTH - 1)) ? '0 : queue_tail + 1'b1;
+      end
+      if (load_lookup) begin
+        queue_head <= (queue_head == PTR_BITS'(DEPTH - 1)) ? '0 : queue_head + 1'b1;
+      end
+      queue_count <= queue_count + (PTR_BITS+1)'(result_valid) - (PTR_BITS+1)'(load_lookup);
     end
   end
 
@@ -142,13 +117,8 @@ module response_if
 
   always_ff @(posedge output_clk) begin
     if (load_lookup) begin
-      if (queue_count != '0) begin
-        rsp_data <= queue_first.line;
-        rsp_cover <= queue_first.coverage;
-      end else begin
-        rsp_data <= transport.line;
-        rsp_cover <= transport.coverage;
-      end
+      rsp_data <= queue_first.line;
+      rsp_cover <= queue_first.coverage;
     end else begin
       rsp_data <= {{(LINE_BITS-SEQ_BITS){1'b0}}, ack_seq};
       rsp_cover <= '0;
@@ -173,14 +143,17 @@ module response_if
 
   assign rsp_poison = 1'b0;
 
-  // acknowledgements
+  // acknowledgements, both counts ready before rsp_ready picks one
+  assign ack_pending_more = ack_pending + 6'(ack_request);
+  assign ack_pending_less = ack_pending + 6'(ack_request) - 6'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_pending <= '0;
       ack_wait <= '0;
       ack_holdback <= 1'b0;
     end else begin
-      ack_pending <= ack_pending + 6'(ack_request) - 6'(load_ack);
+      ack_pending <= load_ack ? ack_pending_less : ack_pending_more;
       if (ack_pending == 6'd0 || load_ack) begin
         ack_wait <= '0;
       end else begin

@@ -9,17 +9,18 @@ module walk_engine
   // lookup at the head of the link buffer
   input  logic                   lookup_valid,
   input  logic [ADDR_BITS-1:0]   lookup_addr,
+  input  logic [BUCKET_BITS-1:0] lookup_bucket,
   input  logic [SLOT_BITS:0]     lookup_limit,
+  input  logic [1:0]             lookup_earlier,
   output logic                   lookup_pop,
 
   // unallocated host writes, oldest first
   input  logic [1:0]             write_valid,
-  input  logic [ADDR_BITS-1:0]   write_addr0,
-  input  logic [ADDR_BITS-1:0]   write_addr1,
+  input  logic [BUCKET_BITS-1:0] write_bucket0,
+  input  logic [BUCKET_BITS-1:0] write_bucket1,
 
-  // log positions and the allocation in this cycle
+  // log head and the allocation in this cycle
   input  logic [SLOT_BITS:0]     log_head,
-  input  logic [SLOT_BITS:0]     log_tail,
   input  logic                   alloc_now,
   input  logic                   alloc_host,
   input  logic [SLOT_BITS-1:0]   alloc_slot,
@@ -40,9 +41,12 @@ module walk_engine
   input  logic [SLOT_BITS-1:0]   pending_slot,
   input  logic [127:0]           pending_meta,
 
-  // macro selects
-  output logic [3:0]             walk_meta_sel,
-  output logic [ROW_BITS-1:0]    walk_meta_row,
+  // macro selects, the metadata choice between the next probe and a new walk is made at the banks
+  output logic                   walk_continue,
+  output logic [3:0]             walk_prev_sel,
+  output logic [ROW_BITS-1:0]    walk_prev_row,
+  output logic [3:0]             walk_start_sel,
+  output logic [ROW_BITS-1:0]    walk_start_row,
   output logic [3:0]             walk_data_sel,
   output logic [ROW_BITS-1:0]    walk_data_row,
 
@@ -59,21 +63,23 @@ module walk_engine
 );
 
   typedef struct packed {
-    logic [ADDR_BITS-1:0]  addr;
-    logic [SLOT_BITS:0]    limit;
-    logic [SLOT_BITS-1:0]  newest;
-    logic [COUNT_BITS-1:0] count;
+    logic [ADDR_BITS-1:0]   addr;
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [SLOT_BITS:0]     limit;
+    logic [1:0]             earlier;
+    logic [SLOT_BITS-1:0]   newest;
+    logic [COUNT_BITS-1:0]  count;
   } waiting_t;
 
   logic                   reset;
 
-  logic [BUCKET_BITS-1:0] write_bucket0;
-  logic [BUCKET_BITS-1:0] write_bucket1;
   logic                   write_pop;
 
   logic                   read_valid;
   logic [ADDR_BITS-1:0]   read_addr;
+  logic [BUCKET_BITS-1:0] read_bucket;
   logic [SLOT_BITS:0]     read_limit;
+  logic [1:0]             read_earlier;
   waiting_t               read_entry;
   waiting_t               waiting [2];
   waiting_t               entry_now [3];
@@ -86,6 +92,7 @@ module walk_engine
   logic                   waiting_full;
 
   logic [ADDR_BITS-1:0]   candidate_addr;
+  logic [BUCKET_BITS-1:0] candidate_bucket;
   logic [SLOT_BITS:0]     candidate_limit;
   logic                   candidate_valid;
   logic                   candidate_blocked;
@@ -98,13 +105,33 @@ module walk_engine
 
   logic                   probe_valid;
   logic                   probe_first;
+  logic                   walk_first;
   logic                   probe_empty;
   logic [SLOT_BITS-1:0]   probe_ptr;
   logic [COUNT_BITS-1:0]  remaining;
+  logic [ADDR_BITS-1:0]   start_tag;
+  logic [SLOT_BITS:0]     start_limit;
+  logic [BUCKET_BITS-1:0] start_bucket;
+  logic [COUNT_BITS-1:0]  start_remaining;
+  logic [ADDR_BITS-1:0]   walk_tag_held;
+  logic [SLOT_BITS:0]     walk_limit_held;
+  logic [BUCKET_BITS-1:0] walk_bucket_held;
+  logic [COUNT_BITS-1:0]  remaining_held;
+  logic [MASK_BITS-1:0]   covered_held;
   logic [ADDR_BITS-1:0]   walk_tag;
   logic [SLOT_BITS:0]     walk_limit;
-  logic [SLOT_BITS:0]     limit_span;
-  logic [SLOT_BITS-1:0]   probe_age;
+  logic [SLOT_BITS:0]     head_next;
+  logic [SLOT_BITS:0]     start_span;
+  logic [SLOT_BITS:0]     walk_span;
+  logic                   start_span_whole;
+  logic                   start_span_negative;
+  logic                   walk_span_whole;
+  logic                   walk_span_negative;
+  logic                   span_whole;
+  logic                   span_negative;
+  logic [SLOT_BITS-1:0]   window_start;
+  logic [SLOT_BITS-1:0]   window_end;
+  logic                   in_window;
   logic                   too_new;
   logic [BUCKET_BITS-1:0] walk_bucket;
   logic [MASK_BITS-1:0]   covered;
@@ -120,6 +147,7 @@ module walk_engine
   logic                   retire_hit;
   logic                   last_by_count;
   logic                   match;
+  logic                   tag_equal;
   logic                   full;
   logic                   stop;
   logic [MASK_BITS-1:0]   take;
@@ -133,8 +161,6 @@ module walk_engine
     reset <= ~rst_n;
   end
 
-  assign write_bucket0 = bucket_of(write_addr0);
-  assign write_bucket1 = bucket_of(write_addr1);
   assign write_pop = alloc_now & alloc_host;
 
   function automatic logic [COUNT_BITS-1:0] next_count(input logic [COUNT_BITS-1:0] count, input logic up, input logic down);
@@ -153,27 +179,22 @@ module walk_engine
   assign entry_now[2] = read_entry;
 
   for (genvar e = 0; e < 3; e++) begin : g_snapshot
-    logic [BUCKET_BITS-1:0] bucket;
-    logic [SLOT_BITS:0]     span;
-    logic                   first_earlier;
-    logic                   second_earlier;
-    logic                   first_hit;
-    logic                   second_hit;
-    logic                   removed;
+    logic first_hit;
+    logic second_hit;
+    logic removed;
 
-    assign bucket = bucket_of(entry_now[e].addr);
-    assign span = entry_now[e].limit - log_tail;
-    assign first_earlier = (span == 11'd1) | (span == 11'd2);
-    assign second_earlier = (span == 11'd2);
-    assign first_hit = first_earlier & write_valid[0] & (write_bucket0 == bucket);
-    assign second_hit = second_earlier & write_valid[1] & (write_bucket1 == bucket);
-    assign removed = retire_valid & (retire_bucket == bucket);
+    assign first_hit = (entry_now[e].earlier != 2'd0) & write_valid[0] & (write_bucket0 == entry_now[e].bucket);
+    assign second_hit = entry_now[e].earlier[1] & write_valid[1] & (write_bucket1 == entry_now[e].bucket);
+    assign removed = retire_valid & (retire_bucket == entry_now[e].bucket);
 
     // an earlier write to the bucket that stays unallocated this cycle holds the start
     assign entry_blocked[e] = second_hit | (first_hit & ~write_pop);
 
     assign entry_next[e].addr = entry_now[e].addr;
+    assign entry_next[e].bucket = entry_now[e].bucket;
     assign entry_next[e].limit = entry_now[e].limit;
+    assign entry_next[e].earlier = (write_pop && entry_now[e].earlier != 2'd0) ? entry_now[e].earlier - 2'd1
+                                                                              : entry_now[e].earlier;
     assign entry_next[e].newest = (first_hit & write_pop) ? alloc_slot : entry_now[e].newest;
     assign entry_next[e].count = next_count(entry_now[e].count, first_hit & write_pop, removed);
   end
@@ -181,24 +202,29 @@ module walk_engine
   // index read
   assign waiting_full = waiting_count[1] | (waiting_count[0] & read_valid);
   assign index_read = lookup_valid & ~waiting_full & ~index_block;
-  assign index_bucket = bucket_of(lookup_addr);
+  assign index_bucket = lookup_bucket;
   assign lookup_pop = index_read;
 
   always_ff @(posedge clk) begin
     if (index_read) begin
       read_addr <= lookup_addr;
+      read_bucket <= lookup_bucket;
       read_limit <= lookup_limit;
+      read_earlier <= (write_pop && lookup_earlier != 2'd0) ? lookup_earlier - 2'd1 : lookup_earlier;
     end
   end
 
   assign read_entry.addr = read_addr;
+  assign read_entry.bucket = read_bucket;
   assign read_entry.limit = read_limit;
+  assign read_entry.earlier = read_earlier;
   assign read_entry.newest = index_newest;
   assign read_entry.count = index_count;
 
   // next lookup to start
   assign candidate_valid = (waiting_count != 2'd0) | read_valid;
   assign candidate_addr = (waiting_count != 2'd0) ? waiting[0].addr : read_addr;
+  assign candidate_bucket = (waiting_count != 2'd0) ? waiting[0].bucket : read_bucket;
   assign candidate_limit = (waiting_count != 2'd0) ? waiting[0].limit : read_limit;
   assign candidate_blocked = (waiting_count != 2'd0) ? entry_blocked[0] : entry_blocked[2];
   assign start_newest = (waiting_count != 2'd0) ? entry_next[0].newest : entry_next[2].newest;
@@ -206,20 +232,34 @@ module walk_engine
 
   assign start_ok = candidate_valid & ~candidate_blocked & (credits != 2'd0) & ~holdback;
 
-  // entries allocated after the lookup was accepted are passed over
-  assign limit_span = walk_limit - log_head;
-  assign probe_age = probe_ptr - log_head[SLOT_BITS-1:0];
+  // entries allocated after the lookup was accepted are passed over. The span from the head to
+  // the lookup's limit is classed a cycle ahead for both a new and a continuing walk: from 1,024
+  // it covers the whole log, from 1,536 it is negative and every live entry is newer.
+  assign head_next = log_head + {10'd0, retire_valid};
+  assign start_span = candidate_limit - head_next;
+  assign walk_span = walk_limit - head_next;
 
-  // a span from 1,024 up covers the whole log, a span from 1,536 up is negative
+  always_ff @(posedge clk) begin
+    start_span_whole <= start_span[SLOT_BITS] & ~start_span[SLOT_BITS-1];
+    start_span_negative <= start_span[SLOT_BITS] & start_span[SLOT_BITS-1];
+    walk_span_whole <= walk_span[SLOT_BITS] & ~walk_span[SLOT_BITS-1];
+    walk_span_negative <= walk_span[SLOT_BITS] & walk_span[SLOT_BITS-1];
+  end
+
+  assign span_whole = walk_first ? start_span_whole : walk_span_whole;
+  assign span_negative = walk_first ? start_span_negative : walk_span_negative;
+  assign window_start = log_head[SLOT_BITS-1:0];
+  assign window_end = walk_limit[SLOT_BITS-1:0];
+
   always_comb begin
-    if (limit_span[SLOT_BITS] && limit_span[SLOT_BITS-1]) begin
-      too_new = 1'b1;
-    end else if (limit_span[SLOT_BITS]) begin
-      too_new = 1'b0;
+    if (window_start <= window_end) begin
+      in_window = (probe_ptr >= window_start) & (probe_ptr < window_end);
     end else begin
-      too_new = probe_age >= limit_span[SLOT_BITS-1:0];
+      in_window = (probe_ptr >= window_start) | (probe_ptr < window_end);
     end
   end
+
+  assign too_new = span_negative | (~span_whole & ~in_window);
 
   // probe loop
   assign forward = pending_valid & (pending_slot == probe_ptr);
@@ -229,8 +269,10 @@ module walk_engine
   assign probe_prev = probe_meta.prev;
   assign retire_hit = retire_valid & (retire_bucket == walk_bucket);
   assign last_by_count = (remaining <= 4'd1) | ((remaining == 4'd2) & retire_hit);
-  assign match = ~probe_empty & ~too_new & (probe_tag == walk_tag);
-  assign full = &(covered | probe_mask);
+  // both candidates of the walk's tag and coverage are compared, and the first-probe select comes last
+  assign tag_equal = probe_first ? (probe_tag == start_tag) : (probe_tag == walk_tag_held);
+  assign full = probe_first ? &probe_mask : &(covered_held | probe_mask);
+  assign match = ~probe_empty & ~too_new & tag_equal;
   assign stop = probe_empty | last_by_count | (match & full);
   assign take = match ? (probe_mask & ~covered) : '0;
   assign continue_walk = probe_valid & ~stop;
@@ -239,12 +281,17 @@ module walk_engine
   assign next_ptr = continue_walk ? probe_prev : start_newest;
   assign next_empty = ~continue_walk & (start_count == 4'd0);
 
+  // A new walk reads the newest entry's metadata even when the count turns out zero, which keeps
+  // the count off the macro pins. The registered empty flag ends such a walk on its first probe.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign walk_meta_sel[b] = next_valid & ~next_empty & (next_ptr[1:0] == b[1:0]);
+    assign walk_prev_sel[b] = (probe_prev[1:0] == b[1:0]);
+    assign walk_start_sel[b] = start_ok & (start_newest[1:0] == b[1:0]);
     assign walk_data_sel[b] = probe_valid & ~probe_empty & (probe_ptr[1:0] == b[1:0]);
   end
 
-  assign walk_meta_row = next_ptr[9:2];
+  assign walk_continue = continue_walk;
+  assign walk_prev_row = probe_prev[9:2];
+  assign walk_start_row = start_newest[9:2];
   assign walk_data_row = probe_ptr[9:2];
 
   always_ff @(posedge clk) begin
@@ -255,21 +302,30 @@ module walk_engine
     end
   end
 
+  // walk state: a new walk's values are held beside it and taken on its first probe,
+  // so the loop's stop decision only steers the next address
   always_ff @(posedge clk) begin
     probe_ptr <= next_ptr;
     probe_empty <= next_empty;
     probe_first <= start_now;
-    if (start_now) begin
-      walk_tag <= candidate_addr;
-      walk_limit <= candidate_limit;
-      walk_bucket <= bucket_of(candidate_addr);
-      remaining <= start_count;
-      covered <= '0;
-    end else if (continue_walk) begin
-      remaining <= remaining - (retire_hit ? 4'd2 : 4'd1);
-      covered <= covered | take;
-    end
+    walk_first <= start_now;
+    start_tag <= candidate_addr;
+    start_limit <= candidate_limit;
+    start_bucket <= candidate_bucket;
+    start_remaining <= start_count;
+    walk_tag_held <= walk_tag;
+    walk_limit_held <= walk_limit;
+    walk_bucket_held <= walk_bucket;
+    remaining_held <= remaining - (retire_hit ? 4'd2 : 4'd1);
+    covered_held <= covered | take;
   end
+
+  // a copy of the first-probe flag steers the wide selects, so the one in the loop stays lightly loaded
+  assign walk_tag = walk_first ? start_tag : walk_tag_held;
+  assign walk_limit = walk_first ? start_limit : walk_limit_held;
+  assign walk_bucket = walk_first ? start_bucket : walk_bucket_held;
+  assign remaining = walk_first ? start_remaining : remaining_held;
+  assign covered = walk_first ? '0 : covered_held;
 
   // waiting lookups
   always_ff @(posedge clk) begin
@@ -329,7 +385,7 @@ module walk_engine
   end
 
   always_ff @(posedge clk) begin
-    merge_first <= probe_first;
+    merge_first <= walk_first;
     merge_last <= stop;
     merge_forward <= forward;
     merge_bank <= probe_ptr[1:0];

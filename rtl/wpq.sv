@@ -76,15 +76,18 @@ module wpq #(
   logic [LINE_BITS-1:0]   write_data;
   logic [MASK_BITS-1:0]   write_mask;
   logic                   write_poison;
-  logic [ADDR_BITS-1:0]   write_second_addr;
+  logic [BUCKET_BITS-1:0] write_bucket;
+  logic [BUCKET_BITS-1:0] write_second_bucket;
   logic [1:0]             write_pending_next;
 
   // lookup link
   logic                   lookup_valid;
   logic [ADDR_BITS-1:0]   lookup_addr;
+  logic [BUCKET_BITS-1:0] lookup_bucket;
   logic [SLOT_BITS:0]     lookup_limit;
   logic                   lookup_pop;
   logic [SLOT_BITS:0]     lookup_head_limit;
+  logic [1:0]             lookup_head_earlier;
 
   // index
   logic                   init_done;
@@ -126,11 +129,16 @@ module wpq #(
   logic [MASK_BITS-1:0]   mirror_mask;
   logic                   mirror_poison;
   logic                   record_crc_valid;
+  logic                   record_crc_host;
+  logic                   record_check;
   logic [31:0]            record_crc;
 
   // log banks
-  logic [3:0]             walk_meta_sel;
-  logic [ROW_BITS-1:0]    walk_meta_row;
+  logic                   walk_continue;
+  logic [3:0]             walk_prev_sel;
+  logic [ROW_BITS-1:0]    walk_prev_row;
+  logic [3:0]             walk_start_sel;
+  logic [ROW_BITS-1:0]    walk_start_row;
   logic [3:0]             walk_data_sel;
   logic [ROW_BITS-1:0]    walk_data_row;
   logic [3:0][127:0]      meta_rdata;
@@ -216,6 +224,7 @@ module wpq #(
   logic                   replay_mode;
   logic                   record_valid;
   logic [ADDR_BITS-1:0]   record_addr;
+  logic [BUCKET_BITS-1:0] record_bucket;
   logic [LINE_BITS-1:0]   record_data;
   logic [MASK_BITS-1:0]   record_mask;
   logic                   record_poison;
@@ -278,10 +287,11 @@ module wpq #(
     .hw_poison    (hw_poison),
     .entry_valid  (write_valid),
     .head_addr    (write_addr),
+    .head_bucket  (write_bucket),
     .head_data    (write_data),
     .head_mask    (write_mask),
     .head_poison  (write_poison),
-    .second_addr  (write_second_addr),
+    .second_bucket (write_second_bucket),
     .pop          (host_pop),
     .pending_next (write_pending_next)
   );
@@ -298,9 +308,13 @@ module wpq #(
     .lk_ready    (lk_ready),
     .lk_addr     (lk_addr),
     .write_limit (lookup_limit),
+    .write_pending (write_pending_next),
+    .write_pop   (host_pop),
     .head_valid  (lookup_valid),
     .head_addr   (lookup_addr),
+    .head_bucket (lookup_bucket),
     .head_limit  (lookup_head_limit),
+    .head_earlier (lookup_head_earlier),
     .pop         (lookup_pop)
   );
 
@@ -333,13 +347,14 @@ module wpq #(
     .rst_n            (core_rst_n),
     .lookup_valid     (lookup_valid),
     .lookup_addr      (lookup_addr),
+    .lookup_bucket    (lookup_bucket),
     .lookup_limit     (lookup_head_limit),
+    .lookup_earlier   (lookup_head_earlier),
     .lookup_pop       (lookup_pop),
     .write_valid      (write_valid),
-    .write_addr0      (write_addr),
-    .write_addr1      (write_second_addr),
+    .write_bucket0    (write_bucket),
+    .write_bucket1    (write_second_bucket),
     .log_head         (log_head),
-    .log_tail         (log_tail),
     .alloc_now        (alloc),
     .alloc_host       (alloc_host),
     .alloc_slot       (alloc_slot),
@@ -354,8 +369,11 @@ module wpq #(
     .pending_valid    (pending_valid),
     .pending_slot     (pending_slot),
     .pending_meta     (pending_meta),
-    .walk_meta_sel    (walk_meta_sel),
-    .walk_meta_row    (walk_meta_row),
+    .walk_continue    (walk_continue),
+    .walk_prev_sel    (walk_prev_sel),
+    .walk_prev_row    (walk_prev_row),
+    .walk_start_sel   (walk_start_sel),
+    .walk_start_row   (walk_start_row),
     .walk_data_sel    (walk_data_sel),
     .walk_data_row    (walk_data_row),
     .merge_valid      (merge_valid),
@@ -409,8 +427,11 @@ module wpq #(
   // log banks
   log_bank u_bank0 (
     .clk              (clk),
-    .walk_meta_sel    (walk_meta_sel[0]),
-    .walk_meta_row    (walk_meta_row),
+    .walk_continue    (walk_continue),
+    .walk_prev_sel    (walk_prev_sel[0]),
+    .walk_prev_row    (walk_prev_row),
+    .walk_start_sel   (walk_start_sel[0]),
+    .walk_start_row   (walk_start_row),
     .walk_data_sel    (walk_data_sel[0]),
     .walk_data_row    (walk_data_row),
     .write_meta_req   (write_meta_req[0]),
@@ -431,8 +452,11 @@ module wpq #(
 
   log_bank u_bank1 (
     .clk              (clk),
-    .walk_meta_sel    (walk_meta_sel[1]),
-    .walk_meta_row    (walk_meta_row),
+    .walk_continue    (walk_continue),
+    .walk_prev_sel    (walk_prev_sel[1]),
+    .walk_prev_row    (walk_prev_row),
+    .walk_start_sel   (walk_start_sel[1]),
+    .walk_start_row   (walk_start_row),
     .walk_data_sel    (walk_data_sel[1]),
     .walk_data_row    (walk_data_row),
     .write_meta_req   (write_meta_req[1]),
@@ -453,8 +477,11 @@ module wpq #(
 
   log_bank u_bank2 (
     .clk              (clk),
-    .walk_meta_sel    (walk_meta_sel[2]),
-    .walk_meta_row    (walk_meta_row),
+    .walk_continue    (walk_continue),
+    .walk_prev_sel    (walk_prev_sel[2]),
+    .walk_prev_row    (walk_prev_row),
+    .walk_start_sel   (walk_start_sel[2]),
+    .walk_start_row   (walk_start_row),
     .walk_data_sel    (walk_data_sel[2]),
     .walk_data_row    (walk_data_row),
     .write_meta_req   (write_meta_req[2]),
@@ -475,8 +502,11 @@ module wpq #(
 
   log_bank u_bank3 (
     .clk              (clk),
-    .walk_meta_sel    (walk_meta_sel[3]),
-    .walk_meta_row    (walk_meta_row),
+    .walk_continue    (walk_continue),
+    .walk_prev_sel    (walk_prev_sel[3]),
+    .walk_prev_row    (walk_prev_row),
+    .walk_start_sel   (walk_start_sel[3]),
+    .walk_start_row   (walk_start_row),
     .walk_data_sel    (walk_data_sel[3]),
     .walk_data_row    (walk_data_row),
     .write_meta_req   (write_meta_req[3]),
@@ -503,6 +533,7 @@ module wpq #(
     .init_done        (init_done),
     .host_valid       (write_valid[0]),
     .host_addr        (write_addr),
+    .host_bucket      (write_bucket),
     .host_data        (write_data),
     .host_mask        (write_mask),
     .host_poison      (write_poison),
@@ -510,12 +541,14 @@ module wpq #(
     .replay_mode      (replay_mode),
     .replay_valid     (record_valid),
     .replay_addr      (record_addr),
+    .replay_bucket    (record_bucket),
     .replay_data      (record_data),
     .replay_mask      (record_mask),
     .replay_poison    (record_poison),
     .replay_seq       (record_seq),
     .replay_pop       (record_pop),
     .replay_written   (replay_written),
+    .replay_check     (record_check),
     .seq_load         (seq_load),
     .seq_load_value   (seq_load_value),
     .next_seq         (next_seq),
@@ -550,6 +583,7 @@ module wpq #(
     .mirror_mask      (mirror_mask),
     .mirror_poison    (mirror_poison),
     .crc_valid        (record_crc_valid),
+    .crc_host         (record_crc_host),
     .crc              (record_crc)
   );
 
@@ -569,7 +603,7 @@ module wpq #(
     .push_data            (mirror_data),
     .push_mask            (mirror_mask),
     .push_poison          (mirror_poison),
-    .crc_valid            (record_crc_valid),
+    .crc_valid            (record_crc_valid & record_crc_host),
     .crc                  (record_crc),
     .data_valid           (data_beat_valid),
     .data_addr            (data_beat_addr),
@@ -686,11 +720,15 @@ module wpq #(
     .replay_mode       (replay_mode),
     .record_valid      (record_valid),
     .record_addr       (record_addr),
+    .record_bucket     (record_bucket),
     .record_data       (record_data),
     .record_mask       (record_mask),
     .record_poison     (record_poison),
     .record_seq        (record_seq),
     .record_pop        (record_pop),
+    .record_check      (record_check),
+    .check_valid       (record_crc_valid & ~record_crc_host),
+    .check_crc         (record_crc),
     .clear_valid       (clear_valid),
     .clear_addr        (clear_addr),
     .clear_line        (clear_line),
@@ -765,6 +803,7 @@ module wpq #(
     .request_wdata (request_wdata),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .enable        (init_done),
     .access        (access),
     .access_we     (access_we),
