@@ -1,5 +1,5 @@
 module wpq #(
-  parameter int MIRROR_DEPTH = 4
+  parameter int MIRROR_DEPTH = 2
 ) (
   // core clock and reset
   input  logic         clk,
