@@ -1,7 +1,7 @@
 SYNTH_TOOL ?= gatesyn
 EQCHECK_TOOL ?= eqcheck
 TOOL_THREADS ?= 8
-MIRROR_DEPTH ?= 4
+MIRROR_DEPTH ?= 2
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR := build/synth
@@ -19,7 +19,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 EQ_DIR := eq-$(EQ_NAME)
 EQ_REF_CMD = $(SYNTH_TOOL) ref --top wpq -G MIRROR_DEPTH=$(MIRROR_DEPTH) \
-	--lib $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(addprefix --lib ,$(SRAM_LIBS)) \
+	$(addprefix --lib ,$(SYNTH_LIBS) $(SRAM_LIBS)) \
 	--remove-port scan_out --threads $(TOOL_THREADS) -f rtl/files.f
 EQ_CMD = $(EQCHECK_TOOL) --config $(EQ_DIR)/job.yaml
 
