@@ -81,8 +81,8 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch where the scan chain passes from the clk flops to the reg_clk flops"
+names = ["scan_lockup_core", "scan_lockup_register"]
+reason = "lockup latches where chain 11 passes into and out of the reg_clk flops"
 
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,50 @@
+MIRROR_DEPTH ?= 2
+TOOL_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
+
+NETLIST ?= build/synth/wpq.v
+SDC ?= constraints/wpq.sdc
+FLOW_DIR ?= build/flow
+
+.PHONY: all floorplan pdn place cts route finish views picture check-floorplan \
+	check-floorplan-bad signoff model clean
+
+all: views
+
+include $(wildcard tools/*.mk)
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.gds
+views: $(FLOW_DIR)/views/done
+picture: $(FLOW_DIR)/layout.png
+
+signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds check-floorplan
+	signoff run signoff/wpq.toml
+
+clean:
+	rm -rf build/synth $(FLOW_DIR) build/signoff
+
+check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/3_place.def
+	@$(call floorplan_check,$(FLOW_DIR)/1_floorplan.def,utilization,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_1.log)
+	@$(call floorplan_check,$(FLOW_DIR)/3_place.def,keepouts pins macros chains layers,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_3.log)
+
+# the check must refuse a host pin on the east edge
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if $(call floorplan_check,tests/cases/host_pin_east.def,pins,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_bad.log); then \
+		echo "check-floorplan-bad: the check passed a host pin on the east edge"; exit 1; fi
+	@grep -q "FAIL pins: port hw_valid" $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan-bad: refused as it should be"

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage $flow_dir/2_pdn.odb slow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, for the scan order
+global_placement -density $scan_place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# every switching port gets a buffer of its own at the pin, which later repairs keep
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] getName] eq $port_buffer} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/3_place_setup.rpt
+report_tns > $report_dir/3_place_summary.rpt
+report_wns >> $report_dir/3_place_summary.rpt
+report_design_area >> $report_dir/3_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/3_place_summary.rpt
+
+save_stage 3_place
