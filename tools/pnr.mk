@@ -3,8 +3,8 @@ OPENROAD_TOOL ?= openroad
 KLAYOUT_TOOL ?= klayout
 
 PNR_ENV = PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(TOOL_THREADS) \
-	NETLIST=$(NETLIST) SDC=$(SDC) FLOW_HOOKS=tools/hooks
-PNR_COMMON := flow/load.tcl flow/settings.tcl $(wildcard tools/hooks/*.tcl)
+	NETLIST=$(NETLIST) SDC=$(SDC)
+PNR_COMMON := flow/load.tcl flow/settings.tcl
 OPENROAD_CMD = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_PLATFORM) $(OPENROAD_TOOL) -no_splash -exit
 
 # a stamp is rewritten only when the content it sums changes, so dates alone rebuild nothing
@@ -75,7 +75,7 @@ $(FLOW_DIR)/views/done: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views
 	cp $(FLOW_DIR)/final.gds $(@D)/wpq.gds
 	touch $@
 
-PICTURE_DEF ?= $(FLOW_DIR)/3_place.def
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
 $(FLOW_DIR)/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	DEF=$(PICTURE_DEF) IMAGE=$(abspath $@) $(OPENROAD_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
 		{ tail -20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -83,5 +83,6 @@ $(FLOW_DIR)/layout.png: $(PICTURE_DEF) flow/picture.tcl
 FLOORPLAN_CHECK = $(OPENROAD_CMD) scripts/check_floorplan.tcl
 
 define floorplan_check
-	DEF=$(1) CHECKS="$(2)" SETTINGS=$(3) $(FLOORPLAN_CHECK) > $(4) 2>&1; status=$$?; grep -E "^(pass|FAIL|check_floorplan)" $(4); exit $$status
+	(DEF=$(1) CHECKS="$(2)" SETTINGS=$(3) $(FLOORPLAN_CHECK) > $(4) 2>&1; status=$$?; \
+		grep -E "^(pass|FAIL|check_floorplan)" $(4); exit $$status)
 endef
