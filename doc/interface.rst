@@ -186,9 +186,12 @@ Throughput
 With ``rsp_ready`` and ``dw_ready`` at 1 the block accepts one write and
 one lookup every three cycles indefinitely, provided the average walk
 takes three probes or fewer. DRAM write stalls of up to
-``3 x MIRROR_DEPTH`` cycles (12 cycles at the default depth of 4) do not
-lower that rate when the stalls are separated by enough free cycles for
-the port to catch up (one beat in six is spare at full rate).
+``3 x MIRROR_DEPTH`` cycles (6 cycles at the default depth of 2) do not
+lower that rate, and the log occupancy stays bounded, when each stall is
+followed by at least six times its length in cycles without a stall
+(one beat in six is spare at full rate, so the backlog of a stall of
+``S`` cycles takes ``5 x S`` cycles to clear, and one more ``S`` is
+margin).
 
 DRAM write port
 ---------------

@@ -71,7 +71,10 @@ Module                 Instance             Function
 ``MIRROR_DEPTH`` is the sizing parameter of the block. It is planned at 4
 and may be set from 2 to 6. It is chosen after the first synthesis to bring
 the placed instance count nearest 48,000, and is then frozen (see
-`RTL freeze`_).
+`RTL freeze`_). The first synthesis gave 50,655 cells with 14,963
+registers at a depth of 4, and about 61,000 placed cells without taps.
+Depth 2 removes about 2,500 cells, so it is the setting nearest the plan,
+although the block still lies above 48,000 (see `RTL freeze`_).
 
 Memories and word formats
 -------------------------
@@ -286,11 +289,15 @@ The stall also leaves the headers and home writes of its cycles behind,
 ``2.5 x MIRROR_DEPTH`` beats in all, and the drain falls
 ``MIRROR_DEPTH`` entries behind. The spare beat works this off at one
 every six cycles, which takes ``15 x MIRROR_DEPTH`` cycles of an
-accepting port (60 cycles at a depth of 4). Stalls of
+accepting port (30 cycles at a depth of 2). Stalls of
 ``3 x MIRROR_DEPTH`` cycles can therefore recur once every
-``18 x MIRROR_DEPTH`` cycles, start to start, at the full append rate. If
-they come more often, the log's occupancy grows with each stall until the
-log is full and ``hw_ready`` falls.
+``18 x MIRROR_DEPTH`` cycles, start to start, at the full append rate,
+with nothing to spare. The specification asks for six times the stall
+length between stalls (``21 x MIRROR_DEPTH`` start to start), because at
+exactly the break-even spacing the occupancy still creeps up by a fraction
+of an entry per stall, as the register-transfer runs showed. If stalls
+come more often, the log's occupancy grows with each stall until the log
+is full and ``hw_ready`` falls.
 
 Drain
 -----
