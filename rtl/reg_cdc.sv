@@ -33,9 +33,7 @@ module reg_cdc (
   logic        rdata_clk;
 
   // register side holds the request until the acknowledge is seen
-  always_ff @(posedge reg_clk) begin
-    reg_reset <= ~reg_rst_n;
-  end
+  assign reg_reset = ~reg_rst_n;
 
   sync_2ff u_ack_sync (
     .clk (reg_clk),

@@ -23,9 +23,8 @@ module reg_if (
   logic busy;
   logic payload_clk;
 
-  always_ff @(posedge reg_clk) begin
-    reset <= ~reg_rst_n;
-  end
+  // the register domain is small, so its flops take the synchronized reset without a further stage
+  assign reset = ~reg_rst_n;
 
   // a request is taken when the crossing is free, and the edge after an acknowledge is skipped
   assign start = reg_req & ready & ~busy & ~reg_ack;

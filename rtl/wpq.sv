@@ -804,7 +804,7 @@ module wpq #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
-    .enable        (init_done),
+    .enable        (startup_state != 3'd0),
     .access        (access),
     .access_we     (access_we),
     .access_addr   (access_addr),
