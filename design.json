@@ -61,7 +61,15 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=hazards",
+      "+test=hot_lines",
+      "+test=latency",
+      "+test=resets",
+      "+test=replay",
+      "+test=power_fail",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
@@ -72,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/wpq.sdc"
     ]

@@ -693,6 +693,8 @@ Run             Contents
                 drain held by a DRAM stall, and lookups every cycle against
                 pending acknowledgements
 ``hot_lines``   A single hot line and a 128-byte stride at full rate
+``latency``     Lookups with an idle walk engine, each timed against
+                ``5 + P`` cycles, for one to eight probes and empty buckets
 ``resets``      Each reset alone and both together at their minimum length,
                 in mid-traffic, in every cycle of a DRAM transfer and of a
                 register crossing, from a random start state, with an access
