@@ -309,8 +309,9 @@ of two start commands in ``CONTROL``:
   (2,048 beats), then both checkpoint slots with the oldest live and next
   sequence numbers equal to ``FIRST_SEQ``, and opens the links once DRAM
   has accepted all of these writes. A power loss at any point of this
-  sequence leaves either no valid checkpoint or a finished empty start,
-  so a later replay never restores part of the discarded session.
+  sequence leaves the old session whole (before both slots are cleared),
+  no valid checkpoint, or a finished empty start, so a later replay never
+  restores part of the discarded session.
 
 A write offered before the links open is not accepted. A start command
 given in any state other than ``IDLE`` or ``NO_CHECKPOINT`` is ignored.

@@ -43,8 +43,10 @@ Every step is a message or an event that the receiving state must expect.
 Power fail, power loss and reset can occur in any state. A power loss tears the
 beat that is offered at that moment: a data beat becomes a word with a bad
 CRC, a header half or checkpoint becomes invalid, and a home line becomes
-unreadable. Software gives the replay command after every reset, and an empty
-start after ``NO_CHECKPOINT``. DRAM may start from a blank state or from a ring
+unreadable. Software gives the replay command after every reset and an empty
+start after ``NO_CHECKPOINT``. After the first power event it may also give an
+empty start in ``IDLE``, which discards a valid ring. The old session counts
+as discarded once neither checkpoint slot is valid. DRAM may start from a blank state or from a ring
 full of valid records of an earlier use.
 
 The model checks the following.
@@ -79,7 +81,7 @@ Constant                   Value   Full design
 ``SEQ_MOD``                12      2^32
 ``WINDOW``                 2       2,048 invalidated headers after replay
 ``CHECKPOINT_PERIOD``      1       256 retired entries
-``ACK_LIMIT``              4       2^31 outstanding acknowledgements
+``ACK_LIMIT``              3       2^31 outstanding acknowledgements
 ``POWER_EVENTS``           2       unlimited
 =========================  ======  =============================================
 
@@ -167,7 +169,10 @@ its fault variant. These limits keep the run under five minutes.
 Decisions
 ---------
 
-The specification leaves these points open. The models take the choice shown.
+The models take the choices below. The first three are stated in the
+Interface (sections Power fail, DRAM write port and Checkpoint), and the
+message model shows that each is needed. The others are open in the
+specification.
 
 * A write that waits for a slot when power fails is still appended. The drain
   keeps retiring while such a write waits, and a periodic checkpoint that falls
@@ -193,12 +198,22 @@ The specification leaves these points open. The models take the choice shown.
 Results
 -------
 
-==============  ===========  ========  ==============================
-Model           States       Time      Result
-==============  ===========  ========  ==============================
-Messages        10,665,710   164 s     no error
-Pipeline        10,472,189   261 s     no error
-==============  ===========  ========  ==============================
+The figures are from ``make model`` on 4 threads. The wider pipeline run
+allows two live entries of line 1, so that the log fills and the reuse delay
+of 4 cycles is exercised. It is not part of ``make model`` because it takes
+longer than five minutes.
+
+=====================  ===========  ========  ==============================
+Model                  States       Time      Result
+=====================  ===========  ========  ==============================
+Messages               10,188,070   147 s     no error
+Pipeline               10,472,189   264 s     no error
+Pipeline, wider run    18,891,231   460 s     no error
+=====================  ===========  ========  ==============================
+
+Every fault variant reports its counterexample within 6 s and after at most
+1.7 million states. Because the verifier runs on 4 threads, the trace that it
+prints can differ between runs.
 
 Fault variants
 --------------
@@ -216,9 +231,9 @@ Value  Rule removed (message model)         Counterexample found
 3      Invalidation after replay            A stale record written before the first power loss
                                             is replayed after the second one, over an
                                             acknowledged write
-4      No power-fail checkpoint before the  A reset-value checkpoint torn over the only valid
-       sequence state is loaded             slot leaves no checkpoint, and an acknowledged
-                                            write is lost
+4      No power-fail checkpoint before the  A power fail while an empty start clears the ring
+       sequence state is loaded             writes a checkpoint at ``FIRST_SEQ``, and the next
+                                            replay takes records of an earlier use
 5      Replayed records count as mirrored   Replayed entries are never retired and the
                                             power-fail checkpoint waits for them for ever
 6      Empty start clears the header ring   A record of an earlier use of the module is
@@ -227,6 +242,9 @@ Value  Rule removed (message model)         Counterexample found
        write after power fail               a slot never reaches ``PFAIL_DONE``
 8      Read beats outstanding at reset      A new replay takes a beat requested before the
        drain during initialization          reset as its first record
+9      Empty start zeroes both checkpoint   A reset cuts short an empty start that discards a
+       slots first                          valid ring, and the next replay restores the
+                                            discarded session
 =====  ===================================  ===================================================
 
 =====  ===================================  ===================================================
@@ -265,14 +283,20 @@ stimulus at the ports and the outcome that the testbench checks.
    headers are written for ``N`` to ``N + 2047`` before the links open, and a
    second power fail and replay after a new write ``N`` never return the old
    ``N + 1``.
-#. Power fail during ``INIT`` and during ``IDLE`` with a torn checkpoint from
-   the previous session. No checkpoint beat is written, and replay afterwards
-   recovers every acknowledged write.
+#. Power fail during ``INIT``, during ``IDLE`` with a torn checkpoint from
+   the previous session, and during the ring clearing of an empty start. No
+   checkpoint beat is written, and replay afterwards recovers every
+   acknowledged write and takes no record of an earlier use.
 #. Replay of more than eight records of one line and of more than 1,024
    records. Replay ends and every record reaches its home line.
 #. Empty start with ``FIRST_SEQ`` equal to the sequence number of valid
    records already in the ring, then a torn write and replay. Replay stops at
    the torn write and takes none of the old records.
+#. Empty start in ``IDLE`` over a valid ring, with a reset after each of its
+   beats in turn (both checkpoint clears, header beats, both checkpoints).
+   Each later replay either restores the old session whole (reset before both
+   slots are cleared), ends in ``NO_CHECKPOINT``, or finds the finished empty
+   start, and never restores part of the old session.
 #. Power fail with the log or a bucket full and a write waiting in the input
    buffer. ``PFAIL_DONE`` is reached and the waiting write is acknowledged
    (the outcome depends on the settlement of the power-fail rule).
