@@ -45,6 +45,7 @@ module append_seq
 
   // log positions
   input  logic                   retire,
+  input  logic [SLOT_BITS:0]     head,
   output logic [SLOT_BITS:0]     tail,
   output logic [SLOT_BITS:0]     tail_next,
 
@@ -88,6 +89,7 @@ module append_seq
   logic [SLOT_BITS:0]     occupied_next;
   logic [15:0]            retire_delay;
   logic                   log_full;
+  logic [SLOT_BITS:0]     live;
 
   meta_t                  entry_meta;
   logic                   entry_clk;
@@ -136,7 +138,11 @@ module append_seq
   // allocation
   assign alloc = init_done & source_valid & index_word_ready & ~index_block & ~pending_valid & ~log_full
                & index_room & (replay_mode | (mirror_room & ~ack_full));
-  assign slot_wait = init_done & source_valid & index_word_ready & (log_full | ~index_room);
+
+  // A write waits for a slot while its bucket is full or 1,024 entries are live. The reuse delay
+  // of a freed slot is left out, so that the drain after a power fail stops at the retirement.
+  assign live = tail - head;
+  assign slot_wait = init_done & source_valid & index_word_ready & (live[SLOT_BITS] | ~index_room);
   assign alloc_host = ~replay_mode;
   assign alloc_slot = tail[SLOT_BITS-1:0];
   assign host_pop = alloc & ~replay_mode;
@@ -173,9 +179,16 @@ module append_seq
   );
 
   always_ff @(posedge entry_clk) begin
-    pending_slot <= alloc_slot;
     write_meta <= entry_meta;
     write_line <= source_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_slot <= '0;
+    end else if (alloc) begin
+      pending_slot <= alloc_slot;
+    end
   end
 
   assign write_row = pending_slot[SLOT_BITS-1:2];

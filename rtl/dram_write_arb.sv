@@ -45,6 +45,12 @@ module dram_write_arb
   input  logic [MASK_BITS-1:0] drain_be,
   output logic                 drain_grant,
   output logic                 drain_accepted,
+  output logic                 drain_dropped,
+
+  // after a power fail, beats that must not start any more
+  input  logic                 drain_halt,
+  input  logic                 startup_halt,
+  output logic                 checkpoint_dropped,
 
   output logic                 busy,
 
@@ -83,6 +89,7 @@ module dram_write_arb
   logic  output_clk;
   logic  skid_clk;
   logic  accepted;
+  logic  drop;
 
   always_ff @(posedge clk) begin
     reset <= ~rst_n;
@@ -121,9 +128,16 @@ module dram_write_arb
 
   assign take = data_grant | header_grant | clear_grant | checkpoint_grant | drain_grant;
 
+  // A beat in the skid entry has not been offered yet. After a power fail it is dropped when it is
+  // a home write of a stopped drain, or a clearing beat or checkpoint of a stopped start-up.
+  assign drop = skid_valid & (((skid.kind == KIND_DRAIN) & drain_halt)
+                            | (((skid.kind == KIND_CLEAR) | (skid.kind == KIND_CHECKPOINT)) & startup_halt));
+  assign drain_dropped = drop & (skid.kind == KIND_DRAIN);
+  assign checkpoint_dropped = drop & (skid.kind == KIND_CHECKPOINT);
+
   // output register with a skid entry, so grants never wait on dw_ready
   assign output_free = ~dw_valid | dw_ready;
-  assign output_load = output_free & (skid_valid | take);
+  assign output_load = output_free & ((skid_valid & ~drop) | take);
   assign skid_load = take & ~output_free;
 
   clock_gate u_output_gate (
@@ -178,7 +192,7 @@ module dram_write_arb
       end
       if (skid_load) begin
         skid_valid <= 1'b1;
-      end else if (output_free) begin
+      end else if (output_free || drop) begin
         skid_valid <= 1'b0;
       end
       data_accepted <= accepted & (out_kind == KIND_DATA);

@@ -106,9 +106,14 @@ module index_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (append_read) begin
+    if (reset) begin
+      held_bucket <= '0;
+    end else if (append_read) begin
       held_bucket <= append_bucket;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (append_reading) begin
       held_word <= index0_rdata[19:0];
     end
@@ -116,7 +121,11 @@ module index_ctrl
 
   // room in the head's bucket, registered off the allocation path
   always_ff @(posedge clk) begin
-    append_room <= count[append_bucket] < COUNT_BITS'(BUCKET_LIMIT);
+    if (reset) begin
+      append_room <= 1'b0;
+    end else begin
+      append_room <= count[append_bucket] < COUNT_BITS'(BUCKET_LIMIT);
+    end
   end
 
   // append macro with append reads, append writes and the clear
@@ -178,15 +187,24 @@ module index_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (append_alloc && lookup_read) begin
+    if (reset) begin
+      pending_addr <= '0;
+    end else if (append_alloc && lookup_read) begin
       pending_addr <= held_bucket[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_alloc && lookup_read) begin
       pending_word <= update_word;
     end
   end
 
   // lookup result with the waiting write forwarded
   always_ff @(posedge clk) begin
-    if (lookup_read) begin
+    if (reset) begin
+      lookup_bucket_q <= '0;
+    end else if (lookup_read) begin
       lookup_bucket_q <= lookup_bucket;
     end
   end

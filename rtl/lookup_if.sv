@@ -79,7 +79,9 @@ module lookup_if
     assign entry[e] = stored;
 
     always_ff @(posedge clk) begin
-      if (accept && write_ptr == e[0]) begin
+      if (reset) begin
+        earlier[e] <= 2'd0;
+      end else if (accept && write_ptr == e[0]) begin
         earlier[e] <= write_pending;
       end else if (write_pop && earlier[e] != 2'd0) begin
         earlier[e] <= earlier[e] - 2'd1;

@@ -25,12 +25,17 @@ module pfail_ctrl
   output logic                done,
   output logic                checkpoint_taken,
   output logic                drain_enable,
+  output logic                drain_stopped,
+  input  logic                home_frees,
+  output logic                startup_halt,
+  input  logic                checkpoint_owed,
 
   output logic                checkpoint_valid,
   output logic [ADDR_BITS-1:0] checkpoint_addr,
   output logic [LINE_BITS-1:0] checkpoint_line,
   input  logic                checkpoint_grant,
-  input  logic                checkpoint_accepted
+  input  logic                checkpoint_accepted,
+  input  logic                checkpoint_dropped
 );
 
   localparam logic [2:0] STATE_REPLAY = 3'd2;
@@ -46,6 +51,8 @@ module pfail_ctrl
   logic        in_flight;
   logic        in_flight_final;
   logic        write_slot;
+  logic        periodic_ready;
+  logic        final_ready;
   logic [95:0] checkpoint_fields;
 
   always_ff @(posedge clk) begin
@@ -72,7 +79,7 @@ module pfail_ctrl
         final_pending <= loaded;
       end
 
-      if (periodic_request && counting && !failed) begin
+      if (periodic_request && counting && (!failed || loaded)) begin
         periodic_pending <= 1'b1;
       end
 
@@ -80,17 +87,16 @@ module pfail_ctrl
         newer_slot <= newer_value;
       end
 
-      // one checkpoint at a time, the final one once every accepted write is mirrored
+      // one checkpoint at a time, and the final one also stands for a periodic one still due
       if (checkpoint_grant) begin
         in_flight <= 1'b1;
-        in_flight_final <= final_pending & failed;
+        in_flight_final <= final_ready;
         newer_slot <= write_slot;
-        if (final_pending && failed) begin
+        periodic_pending <= 1'b0;
+        if (final_ready) begin
           final_pending <= 1'b0;
-        end else begin
-          periodic_pending <= 1'b0;
         end
-      end else if (checkpoint_accepted) begin
+      end else if (checkpoint_accepted || checkpoint_dropped) begin
         in_flight <= 1'b0;
         if (in_flight_final) begin
           checkpoint_taken <= 1'b1;
@@ -109,18 +115,29 @@ module pfail_ctrl
 
   // a power fail before sequence state is loaded writes nothing, so the old checkpoints stay
   assign write_slot = ~newer_slot;
-  assign checkpoint_valid = ~in_flight & ((periodic_pending & ~failed) | (final_pending & failed & ~writes_waiting & mirror_idle));
+  // After a power fail a periodic checkpoint goes out alone only while the drain runs for a waiting
+  // write. The final one waits for a home write that has made a periodic one due.
+  assign periodic_ready = periodic_pending & (~failed | (loaded & writes_waiting));
+  assign final_ready = final_pending & failed & ~writes_waiting & mirror_idle & ~(checkpoint_owed & ~periodic_pending);
+  assign checkpoint_valid = ~in_flight & (periodic_ready | final_ready);
   assign checkpoint_addr = {ring_base, 2'b11, 10'd0, write_slot};
   assign checkpoint_fields = {16'd0, CHECKPOINT_MAGIC, next_seq, oldest_seq};
   assign checkpoint_line = {384'd0, crc_checkpoint(checkpoint_fields), checkpoint_fields};
 
-  // after a power fail the drain only runs to free a slot for an accepted write
+  // After a power fail the drain only runs to free a slot for an accepted write. It stops as soon as
+  // a home write that frees the slot is granted, because the wait itself clears only a few cycles
+  // after that home write is accepted.
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_enable <= 1'b0;
+      drain_stopped <= 1'b0;
     end else begin
-      drain_enable <= ~(failed | pwr_fail) | (slot_waiting & loaded);
+      drain_enable <= ~(failed | pwr_fail) | (slot_waiting & loaded & ~home_frees);
+      drain_stopped <= (failed | pwr_fail) & ~(slot_waiting & loaded);
     end
   end
+
+  // a power fail in replay or clearing stops the start-up where it is
+  assign startup_halt = failed & ~loaded;
 
 endmodule

@@ -233,7 +233,12 @@ module replay_engine
     if (issue) begin
       dr_addr <= issue_addr;
     end
-    if (decide) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_seq <= '0;
+    end else if (decide) begin
       issue_seq <= chosen_oldest;
     end else if (issue && issued_checkpoints == 2'd2 && issue_data) begin
       issue_seq <= issue_seq + 32'd1;

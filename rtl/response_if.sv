@@ -52,6 +52,7 @@ module response_if
   logic                output_free;
   logic                output_load;
   logic                load_lookup;
+  logic                queue_ready;
   logic                load_ack;
   logic                output_clk;
 
@@ -87,9 +88,10 @@ module response_if
   end
 
   // lookups first, then acknowledgements
+  assign queue_ready = (queue_count != '0);
   assign output_free = ~rsp_valid | rsp_ready;
-  assign load_lookup = output_free & (queue_count != '0);
-  assign load_ack = output_free & (queue_count == '0) & (ack_pending != 6'd0);
+  assign load_lookup = output_free & queue_ready;
+  assign load_ack = output_free & ~queue_ready & (ack_pending != 6'd0);
   assign output_load = load_lookup | load_ack;
 
   always_ff @(posedge clk) begin
@@ -115,8 +117,9 @@ module response_if
     .gated_clk   (output_clk)
   );
 
+  // rsp_ready reaches only the gate's enable, and the select of the wide bank comes from registers
   always_ff @(posedge output_clk) begin
-    if (load_lookup) begin
+    if (queue_ready) begin
       rsp_data <= queue_first.line;
       rsp_cover <= queue_first.coverage;
     end else begin
@@ -164,7 +167,9 @@ module response_if
   end
 
   always_ff @(posedge clk) begin
-    if (seq_load) begin
+    if (reset) begin
+      ack_seq <= '0;
+    end else if (seq_load) begin
       ack_seq <= seq_load_value;
     end else if (load_ack) begin
       ack_seq <= ack_seq + 1'b1;

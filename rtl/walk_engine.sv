@@ -206,7 +206,12 @@ module walk_engine
   assign lookup_pop = index_read;
 
   always_ff @(posedge clk) begin
-    if (index_read) begin
+    if (reset) begin
+      read_addr <= '0;
+      read_bucket <= '0;
+      read_limit <= '0;
+      read_earlier <= '0;
+    end else if (index_read) begin
       read_addr <= lookup_addr;
       read_bucket <= lookup_bucket;
       read_limit <= lookup_limit;
@@ -338,6 +343,7 @@ module walk_engine
     end
   end
 
+  // loaded under the walk's start decision, so no reset here; waiting_count qualifies both entries
   always_ff @(posedge clk) begin
     if (start_now && waiting_count != 2'd0) begin
       if (waiting_count == 2'd2) begin

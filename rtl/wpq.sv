@@ -194,6 +194,12 @@ module wpq #(
   logic [MASK_BITS-1:0]   home_be;
   logic                   home_grant;
   logic                   home_accepted;
+  logic                   home_dropped;
+  logic                   checkpoint_dropped;
+  logic                   checkpoint_owed;
+  logic                   startup_halt;
+  logic                   home_frees;
+  logic                   drain_stopped;
   logic                   port_busy;
 
   // drain
@@ -562,6 +568,7 @@ module wpq #(
     .alloc_host       (alloc_host),
     .alloc_slot       (alloc_slot),
     .retire           (retire_valid),
+    .head             (log_head),
     .tail             (log_tail),
     .tail_next        (log_tail_next),
     .write_meta_req   (write_meta_req),
@@ -658,6 +665,10 @@ module wpq #(
     .drain_be             (home_be),
     .drain_grant          (home_grant),
     .drain_accepted       (home_accepted),
+    .drain_dropped        (home_dropped),
+    .drain_halt           (drain_stopped),
+    .startup_halt         (startup_halt),
+    .checkpoint_dropped   (checkpoint_dropped),
     .busy                 (port_busy),
     .dw_valid             (dw_valid),
     .dw_ready             (dw_ready),
@@ -672,6 +683,7 @@ module wpq #(
     .test_enable        (scan_en),
     .enable             (drain_enable),
     .mirrored           (mirror_ack | replay_written),
+    .tail               (log_tail),
     .pending_valid      (pending_valid),
     .pending_slot       (pending_slot),
     .read_meta_req      (read_meta_req),
@@ -688,6 +700,11 @@ module wpq #(
     .beat_be            (home_be),
     .beat_grant         (home_grant),
     .beat_accepted      (home_accepted),
+    .beat_dropped       (home_dropped),
+    .checkpoint_grant   (checkpoint_grant),
+    .checkpoint_owed    (checkpoint_owed),
+    .wait_bucket        (write_bucket),
+    .home_frees         (home_frees),
     .oldest_load        (oldest_load),
     .oldest_load_value  (oldest_load_value),
     .retire_valid       (retire_valid),
@@ -764,11 +781,16 @@ module wpq #(
     .done                (fail_done),
     .checkpoint_taken    (checkpoint_taken),
     .drain_enable        (drain_enable),
+    .drain_stopped       (drain_stopped),
+    .home_frees          (home_frees),
+    .startup_halt        (startup_halt),
+    .checkpoint_owed     (checkpoint_owed),
     .checkpoint_valid    (checkpoint_valid),
     .checkpoint_addr     (checkpoint_addr),
     .checkpoint_line     (checkpoint_line),
     .checkpoint_grant    (checkpoint_grant),
-    .checkpoint_accepted (checkpoint_accepted)
+    .checkpoint_accepted (checkpoint_accepted),
+    .checkpoint_dropped  (checkpoint_dropped)
   );
 
   // register port
