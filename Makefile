@@ -8,7 +8,7 @@ NETLIST ?= build/synth/wpq.v
 SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
-.PHONY: all floorplan pdn place cts route finish views picture check-floorplan \
+.PHONY: all ci floorplan pdn place cts route finish views picture check-floorplan \
 	check-floorplan-bad signoff model clean
 
 all: views
@@ -31,8 +31,9 @@ finish: $(FLOW_DIR)/final.gds
 views: $(FLOW_DIR)/views/done
 picture: $(FLOW_DIR)/layout.png
 
-signoff: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds check-floorplan
-	signoff run signoff/wpq.toml
+# the whole sign-off and the project's own checks, which all run even when one fails
+signoff: views check-floorplan
+	signoff run signoff/wpq.toml; status=$$?; $(MAKE) check-own || status=1; exit $$status
 
 clean:
 	rm -rf build/synth $(FLOW_DIR) build/signoff
@@ -48,3 +49,15 @@ check-floorplan-bad:
 		echo "check-floorplan-bad: the check passed a host pin on the east edge"; exit 1; fi
 	@grep -q "FAIL pins: port hw_valid" $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: refused as it should be"
+
+# landing checks: function, the flow through placement, equivalence of the placed
+# netlist, constraints and taps on the placed layout, and the floorplan targets
+CI_OUT ?= build/ci
+
+ci:
+	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
+	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
+	@echo "ci: all landing checks passed"

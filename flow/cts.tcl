@@ -34,7 +34,7 @@ report_design_area >> $report_dir/4_cts_summary.rpt
 
 # macro clocks against the registers that feed and take them
 proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival $pin}
+  with_output_to_variable text {report_arrival -scene slow $pin}
   if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
     return ""
   }

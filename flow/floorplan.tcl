@@ -144,9 +144,26 @@ place_macro -macro_name [[find_macro {u_index[./]u_index0[./]u_macro$}] getName]
 place_macro -macro_name [[find_macro {u_index[./]u_index1[./]u_macro$}] getName] \
   -location [list $index_x $index_y] -orientation MY
 
+# every macro inside the die and clear of the others
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    lappend macros $inst
+  }
+}
+set die [$block getDieArea]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "floorplan: macro [$macro getName] leaves the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && \
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: macros [$macro getName] and [$other getName] overlap"
+    }
   }
 }
 

@@ -20,6 +20,20 @@ foreach x [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] fin
   incr track_index
 }
 
+# the M8 and M9 straps stand clear of the core edges, where the straps below them end,
+# because a via at a strap's end lacks the enclosure that the rules ask for
+proc centred_offset {span strap} {
+  global top_strap_margin
+  set width [dict get $strap -width]
+  set pair [expr {2 * $width + [dict get $strap -spacing]}]
+  set pitch [dict get $strap -pitch]
+  set periods [expr {floor(($span - 2 * $top_strap_margin - $pair) / $pitch)}]
+  return [expr {($span - $periods * $pitch - $pair) / 2.0 + $width / 2.0}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set m8_offset [centred_offset [expr {double([[$block getCoreArea] dy]) / $dbu}] $m8_strap]
+set m9_offset [centred_offset [expr {double([[$block getCoreArea] dx]) / $dbu}] $m9_strap]
+
 # core grid from the rails to M9
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -27,8 +41,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 add_pdn_stripe -grid core -layer M6 {*}$m6_strap
 add_pdn_stripe -grid core -layer M7 {*}$m7_strap -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 {*}$m8_strap
-add_pdn_stripe -grid core -layer M9 {*}$m9_strap
+add_pdn_stripe -grid core -layer M8 {*}$m8_strap -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 {*}$m9_strap -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

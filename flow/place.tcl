@@ -22,7 +22,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_dont_touch [get_cells $port_buffers]
 
+# rows beside the rsp_poison pin stay half empty for the poison revision; the blockage
+# steers the placer alone, since the checks refuse taps under it
+set poison_pin [lindex [[[ord::get_db_block] findBTerm rsp_poison] getBPins] 0]
+set pin_y [expr {double([[$poison_pin getBBox] yCenter]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set core [[ord::get_db_block] getCoreArea]
+set core_lx [expr {double([$core xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+lassign $poison_room room_width room_height room_density
+set room [create_blockage -region [list $core_lx [expr {$pin_y - $room_height / 2}] \
+  [expr {$core_lx + $room_width}] [expr {$pin_y + $room_height / 2}]] -max_density $room_density]
+
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $room
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -40,3 +52,4 @@ report_design_area >> $report_dir/3_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/3_place_summary.rpt
 
 save_stage 3_place
+write_verilog $flow_dir/3_place.v

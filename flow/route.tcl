@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_connect
@@ -27,7 +27,7 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $route_i
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental

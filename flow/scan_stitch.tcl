@@ -4,24 +4,16 @@ set dbu [$block getDbUnitsPerMicron]
 set strip_height [expr {round($scan_strip_height * $dbu)}]
 set core_ly [[$block getCoreArea] yMin]
 
+# rows of strips, each strip's registers in x, every other strip the other way
 proc serpentine {insts} {
   global strip_height core_ly
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set strip [expr {($y - $core_ly) / $strip_height}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along $inst]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $inst]
   }
-  set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
-    lappend ordered $item
-  }
-  set result {}
-  foreach item [lsort -integer -index 0 $ordered] {
-    lappend result [lindex $item 2]
-  }
-  return $result
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
 proc port_net {name} {
@@ -115,7 +107,7 @@ foreach inst [$block getInsts] {
 set core_flops [chain_order $core_flops]
 set register_flops [chain_order $register_flops]
 
-# balanced lengths, register clock flops at the end of the last chain
+# balanced lengths, the last chain keeping room for the register clock flops
 set total [expr {[llength $core_flops] + [llength $register_flops]}]
 set base [expr {$total / $scan_chains}]
 set longer [expr {$total % $scan_chains}]
@@ -130,25 +122,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set start [expr {$start + $length}]
 }
 
-# scan outputs lose their tie-low drivers
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [port_net "scan_out\[$chain\]"]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+# a net left without loads loses its driver, and so on back to the tie cell
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
       set driver [$iterm getInst]
-      set input_net "NULL"
-      foreach pin [$driver getITerms] {
-        if {[$pin isInputSignal]} {
-          set input_net [$pin getNet]
+    }
+    set input "NULL"
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
         }
       }
       odb::dbInst_destroy $driver
-      if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
-        set tie [[lindex [$input_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $input_net
-      }
     }
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 
@@ -204,12 +198,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [stitch $flops [port_net "scan_in\[$chain\]"]]
   }
 
+  # the scan output leaves its tie-low driver for the end of the chain
   set out [$block findBTerm "scan_out\[$chain\]"]
   set old [$out getNet]
   $out disconnect
-  if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
+  remove_dead_drivers $old
   $out connect $net
 }
 

@@ -64,8 +64,9 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.032 -spacing 0.16 -pitch 5.376}
-set m8_strap {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
-set m9_strap {-width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0}
+set m8_strap {-width 1.6 -spacing 1.0 -pitch 10.8}
+set m9_strap {-width 1.6 -spacing 1.0 -pitch 10.8}
+set top_strap_margin 1.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
@@ -75,6 +76,17 @@ set place_density 0.62
 set scan_place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
 
+# spare gates and room for the poison revision
+set spare_groups {walk {u_walk} merge {u_merge} response {u_rsp_if}}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells {
+  NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 AND2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_L 3
+  AOI21x1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 2 OA21x2_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 4
+  BUFx2_ASAP7_75t_L 4
+}
+set poison_room {20.0 20.0 50}
+
 # clock tree
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -83,6 +95,7 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set setup_margin 0
 set hold_margin 5
+set route_hold_margin 2
 
 # routing
 set route_adjustment 0.25
