@@ -37,7 +37,7 @@ $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/2_pdn.def &: $(FLOW_DIR)/2_pdn.sha256
 $(FLOW_DIR)/3_place.sha256: pnr-sum $(FLOW_DIR)/2_pdn.odb
 	$(call pnr_stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/2_pdn.odb $(SDC))
 
-$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.sha256
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sha256
 	$(call pnr_run,place)
 
 $(FLOW_DIR)/4_cts.sha256: pnr-sum $(FLOW_DIR)/3_place.odb
