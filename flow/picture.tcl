@@ -6,5 +6,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
+set width 1200
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+
 # the supply mesh would hide everything under it
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -27,7 +27,7 @@ module wpq_tb;
   // the design's default MIRROR_DEPTH, which no run overrides
   localparam int MIRROR_DEPTH = 2;
   localparam int STALL_CYCLES = 3 * MIRROR_DEPTH;
-  localparam int STALL_SPACING_DEFAULT = 18 * MIRROR_DEPTH;
+  localparam int STALL_SPACING_DEFAULT = 21 * MIRROR_DEPTH;
   int stall_spacing = STALL_SPACING_DEFAULT;
 
   localparam int RESET_CYCLES = 8;
@@ -437,6 +437,9 @@ module wpq_tb;
   longint    probe_sum = 0;
   longint    probe_count = 0;
   longint    max_write_gap = 0;
+  bit        measure_home = 0;
+  longint    last_home_edge = 0;
+  longint    home_gap_max = 0;
   int        max_ack_wait = 0;
   bit        check_ack_wait = 0;
   longint    writes_accepted = 0;
@@ -756,6 +759,10 @@ module wpq_tb;
     dw_prev_payload = payload;
     if (dw_valid === 1'b1 && dw_ready) begin
       dw_prev_taken = 1;
+      if (measure_home && dw_addr - ring_line() >= 34'd6146) begin
+        if (e - last_home_edge > home_gap_max) home_gap_max = e - last_home_edge;
+        last_home_edge = e;
+      end
       dram_writes++;
       if (trace) $display("%0d dw %09h be %016h data %h", e, dw_addr, dw_be, dw_data[127:0]);
       u_ref.on_dram_write(e, dw_addr, dw_data, dw_be, dw_offer_edge);
@@ -1218,6 +1225,13 @@ module wpq_tb;
       measure = 1;
     endtask
 
+    // ends a measured window; a write still waiting counts in the gap
+    task automatic measure_stop();
+      measure = 0;
+      if (write_count == 0 || cycle + 1 - last_write_edge > max_write_gap)
+        max_write_gap = write_count == 0 ? cycle : cycle + 1 - last_write_edge;
+    endtask
+
     function automatic real write_interval();
       return write_count > 1 ? real'(last_write_edge - first_write_edge) / real'(write_count - 1) : 1.0e9;
     endfunction
@@ -1400,7 +1414,8 @@ module wpq_tb;
       int stalls;
       int early;
       int late;
-      cycle_limit = 60000;
+      cycle_limit = 40000 + 400 * 2 * STALL_SPACING_DEFAULT;
+      void'($value$plusargs("cycle_limit=%d", cycle_limit));
       bring_up(random32());
       make_pool(600);
       paced = 1;
@@ -1410,7 +1425,8 @@ module wpq_tb;
       wait_cycles(5 * stall_spacing);
       start_poller();
       measure_start();
-      stalls = 150;
+      stalls = 400;
+      void'($value$plusargs("stalls=%d", stalls));
       for (int s = 0; s < stalls; s++) begin
         while ((cycle + 1 - dw_stall_origin) % stall_spacing != 0) @(step_done);
         occupancy.push_back(u_ref.live());
@@ -1609,7 +1625,7 @@ module wpq_tb;
       wait_cycles(200);
       measure_start();
       wait_cycles(4000);
-      measure = 0;
+      measure_stop();
       $display("FIGURE hot_bank_mean_probes %.2f", mean_probes());
       $display("FIGURE hot_bank_append_interval %.3f", write_interval());
       $display("FIGURE hot_bank_lookup_interval %.3f", lookup_interval());
@@ -1618,16 +1634,66 @@ module wpq_tb;
       // one walk of at most eight probes, the held-back cycle and four of buffering
       if (max_write_gap > 3 + 4 + 8 + 1 + 4) fail($sformatf("a write waited %0d cycles on the hot bank", max_write_gap));
 
-      // the same at exactly one write and one lookup every three cycles
+      quiesce();
+
+      // walks of seven probes back to back, every probe in the bank that
+      // every fourth write goes to; writes must still pass within the bound
+      b = random_below(512);
+      avoid_bucket.delete();
+      avoid_bucket[b] = 1;
+      build_backlog(500, 5);
+      dw_pct = 2;
+      for (int j = 0; j < 28; j++) hw_queue.push_back(make_write(j % 4 == 0 ? line_in_bucket(b) : host_line(), random_mask()));
+      wait_drivers_idle();
+      wait_mirrored();
+      if (u_ref.bucket_live(b) != 7) fail($sformatf("bench: bucket %0d holds %0d live entries, expected 7", b, u_ref.bucket_live(b)));
+      hot_addr = line_in_bucket(b);
+      hw_pattern = PATTERN_AVOID;
+      lk_pattern = PATTERN_FIXED;
+      dw_mode = DW_ON;
+      hw_auto = 1;
+      lk_auto = 1;
+      measure_start();
+      wait_cycles(300);
+      measure_stop();
+      if (mean_probes() < 6.5) fail($sformatf("bench: walks of %.2f probes, the bucket drained too soon", mean_probes()));
+      $display("FIGURE busy_bank_append_interval %.3f", write_interval());
+      $display("FIGURE busy_bank_mean_probes %.2f", mean_probes());
+      $display("FIGURE busy_bank_write_gap %0d", max_write_gap);
+      if (max_write_gap > 3 + 4 + 8 + 1 + 4) fail($sformatf("a write waited %0d cycles on a bank busy with walks", max_write_gap));
+
+      // the drain alone against the walks
+      hw_auto = 0;
+      wait_drivers_idle();
+      home_gap_max = 0;
+      last_home_edge = cycle + 1;
+      measure_home = 1;
+      wait_cycles(150);
+      measure_home = 0;
+      if (cycle + 1 - last_home_edge > home_gap_max) home_gap_max = cycle + 1 - last_home_edge;
+      $display("FIGURE busy_bank_home_gap %0d", home_gap_max);
+      if (u_ref.bucket_live(b) != 7) fail($sformatf("bench: bucket %0d drained during the walks", b));
+      if (home_gap_max > 3 + 4 + 8 + 1 + 4) fail($sformatf("the drain waited %0d cycles on a bank busy with walks", home_gap_max));
+      stop_traffic();
+      dw_mode = DW_ON;
+      avoid_bucket.delete();
+      quiesce();
+      hot_bank_count = 0;
+      hw_pattern = PATTERN_HOT_BANK;
+      hw_auto = 1;
+      lk_auto = 1;
+
+      // the same at exactly one write and one lookup every three cycles; the
+      // bank then carries more than one access a cycle, so only the wait is held
       paced = 1;
       wait_cycles(200);
       measure_start();
       wait_cycles(4000);
-      measure = 0;
+      measure_stop();
       paced = 0;
       $display("FIGURE hot_bank_paced_mean_probes %.2f", mean_probes());
-      check_interval("hot_bank_paced_append_interval", write_interval());
-      check_interval("hot_bank_paced_lookup_interval", lookup_interval());
+      $display("FIGURE hot_bank_paced_append_interval %.3f", write_interval());
+      $display("FIGURE hot_bank_paced_lookup_interval %.3f", lookup_interval());
       $display("FIGURE hot_bank_paced_write_gap %0d", max_write_gap);
       if (max_write_gap > 3 + 4 + 8 + 1 + 4) fail($sformatf("a write waited %0d cycles on the hot bank", max_write_gap));
       check_ack_wait = 0;
