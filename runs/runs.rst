@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold at the
+fast corner. Placement figures use ideal clocks; later ones are
+propagated and, from routing on, extracted. Overflow counts global-route
+edges above the real track capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - 1
+     - First synthesis, depth 4
+     - netlist
+     - +63
+     - 0
+     - -15
+     - not run
+     - not run
+     - 36,530
+   * - 2
+     - First layout, depth 4
+     - routed
+     - met
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 39,778
+   * - 3
+     - Reworked flow, depth 4
+     - routed
+     - -26.8 at placement, met routed
+     - -30.1 at placement, 0 routed
+     - +12
+     - 0
+     - 0
+     - not recorded
+   * - 4
+     - Depth 2 with the drain and power-fail fixes, release build
+     - routed
+     - +33 at placement, +89 routed
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 39,301
+
+Area is standard cells and macros. Run 1's slack is from a static timing
+run of the netlist with ideal clocks and no wires; its hold figure is at
+ports with zero input delay, before any hold repair.
+
+Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
+`Release build`_ (each in a file of its own in this folder).
+
+.. _First synthesis: 01_first_synthesis.rst
+.. _First layout: 02_first_layout.rst
+.. _Reworked flow: 03_reworked_flow.rst
+.. _Release build: 04_release_build.rst
