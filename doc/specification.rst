@@ -735,17 +735,21 @@ counterexample they give becomes a case of the bench.
 RTL freeze
 ----------
 
-The outline and the sizing parameter are fixed at RTL freeze from the
-first synthesis and placement. The frozen values replace the planned ones
-below and join the limits.
+The RTL is frozen at commit ``536a3b8``. The outline and the sizing
+parameter were fixed then from that commit's synthesis and placement at 53%
+utilization of a 1.2 by 1 rectangle, and the floorplan now takes the
+frozen core instead of computing it. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The frozen figures are
+those of the release build of ``runs/``.
 
-=============================  ======================  ====================
+=============================  ======================  ======================
 Item                           Planned                 Frozen
-=============================  ======================  ====================
-RTL commit                                             open
-``MIRROR_DEPTH``               4                       open
-Standard-cell area             11,500 um2              open
-Placed instances               48,000                  open
-Core                           251.86 um x 302.40 um   open
-Die                            254.02 um x 304.56 um   open
-=============================  ======================  ====================
+=============================  ======================  ======================
+RTL commit                                             536a3b8
+``MIRROR_DEPTH``               4                       2
+Synthesized cells              ..                      49,955
+Standard-cell area             11,500 um2              9,098 um2
+Placed instances               48,000                  65,443 (5,722 taps)
+Core                           251.86 um x 302.40 um   244.08 um x 293.22 um
+Die                            254.02 um x 304.56 um   246.24 um x 295.38 um
+=============================  ======================  ======================

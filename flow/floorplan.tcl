@@ -51,6 +51,11 @@ set height_step [expr {$row_height * 2}]
 set core_width [expr {round(sqrt($core_needed / $aspect_ratio) / $width_step) * $width_step}]
 set die_height [expr {($core_width + 2 * $core_margin) * $aspect_ratio}]
 set core_height [expr {round(($die_height - 2 * $core_margin) / $height_step) * $height_step}]
+
+# the outline is frozen with the rtl, so later netlists keep the die
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -20,6 +20,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set target_utilization 0.53
 set aspect_ratio 1.2
 set core_margin 1.08
+set frozen_core {244.08 293.22}
 set macro_halo_x 1.08
 set macro_halo_y 2.16
 set least_row_width 14.0

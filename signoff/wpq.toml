@@ -91,3 +91,14 @@ reason = "the base revision stores the poison bit and ties the response flag low
 
 [power]
 workload = "test=workload"
+
+# the outline frozen with the rtl
+[[goal]]
+figure = "core_width_um"
+min = 244.07
+max = 244.09
+
+[[goal]]
+figure = "core_height_um"
+min = 293.21
+max = 293.23
