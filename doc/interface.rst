@@ -185,7 +185,9 @@ Throughput
 
 With ``rsp_ready`` and ``dw_ready`` at 1 the block accepts one write and
 one lookup every three cycles indefinitely, provided the average walk
-takes three probes or fewer. DRAM write stalls of up to
+takes three probes or fewer and the probes are spread over the banks. A
+stream whose walks all probe one bank is bounded by that bank instead,
+and its writes then wait at most 20 cycles for the bank. DRAM write stalls of up to
 ``3 x MIRROR_DEPTH`` cycles (6 cycles at the default depth of 2) do not
 lower that rate, and the log occupancy stays bounded, when each stall is
 followed by at least six times its length in cycles without a stall
@@ -352,8 +354,8 @@ Power fail
 last at least three ``clk`` cycles to be seen. Once seen, it is held until
 the next core reset, whatever the pin does. The block then:
 
-#. lowers ``hw_ready`` and ``lk_ready`` and accepts no new write or
-   lookup,
+#. lowers ``hw_ready`` and ``lk_ready`` within 16 cycles of the pin's
+   rise and accepts no new write or lookup after that,
 #. completes every write and lookup already accepted, including the
    mirror writes and the acknowledgements,
 #. starts no new home write once no accepted write is waiting for a log
@@ -452,6 +454,10 @@ Offset   Name              Access  Reset     Contents
 0x24     ``REPLAY_STOP``   RO      0         Bits 1:0: 0 none, 1 bad magic, 2
                                              wrong sequence number, 3 bad CRC
 =======  ================  ======  ========  ===================================
+
+``NEXT_SEQ``, ``OLDEST_SEQ`` and ``LIVE_COUNT`` may trail the link by the
+up to three accepted writes that wait in the input buffer and the stamping
+stage, and a checkpoint's next sequence number likewise.
 
 ``RING_BASE`` and ``FIRST_SEQ`` can be written only in states ``INIT``,
 ``IDLE`` and ``NO_CHECKPOINT``; other writes to them are ignored.

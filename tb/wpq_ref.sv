@@ -192,7 +192,6 @@ module wpq_ref;
   int         overfull;
   longint     waiting_cleared;
   longint     retire_edge;
-  int         accepted_behind;
   longint     writes_total;
   longint     lookups_total;
   longint     acks_total;
@@ -270,7 +269,6 @@ module wpq_ref;
     overfull = 0;
     waiting_cleared = 0;
     retire_edge = 0;
-    accepted_behind = 0;
   endfunction
 
   // queries
@@ -830,7 +828,6 @@ module wpq_ref;
       offset = (32'(2 * h + halves[j]) - ack_seq) % RING_SLOTS;
       s = ack_seq + offset;
       if (!seq_lt(s, next_seq) || !log.exists(s) || log[s].header_done) begin
-        // the write may already be retired, so look for it among unacknowledged ones
         fail($sformatf("header for ring slot %0d at edge %0d matches no write awaiting its header", 2 * h + halves[j], e));
         continue;
       end

@@ -2270,8 +2270,12 @@ module wpq_tb;
       if (!u_ref.write_waiting()) fail("bench: no write waits on the full bucket");
       wait_cycles(10);
       power_fail_assert();
-      dw_mode = DW_ON;
+
+      // a port that stalls often, so that home writes also wait behind other beats
+      dw_mode = DW_RANDOM;
+      dw_pct = 50;
       wait_pfail_done(1);
+      dw_mode = DW_ON;
       avoid_bucket.delete();
       power_loss();
       wait_state(STATE_IDLE);
