@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 load_stage $flow_dir/3_place.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # macros are sinks of the same tree as their registers, which keeps their clock
 # pins within a few tens of picoseconds of the registers that feed and take them

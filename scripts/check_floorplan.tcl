@@ -30,6 +30,12 @@ proc setting {name} {
 }
 set checks $::env(CHECKS)
 set def_file $::env(DEF)
+foreach check $checks {
+  if {$check ni {utilization keepouts pins macros chains layers}} {
+    puts "FAIL load: there is no check named $check"
+    exit 1
+  }
+}
 
 read_lef [setting tech_lef]
 foreach lef [concat [setting cell_lefs] [setting macro_lefs]] {
