@@ -47,11 +47,12 @@ edges above the real track capacity.
      - 0
      - not recorded
    * - 4
-     - Depth 2 with the drain and power-fail fixes, release build
+     - Depth 2 with the drain and power-fail fixes, release build, whole
+       sign-off (27 checks pass, record open)
      - routed
-     - +33 at placement, +89 routed
+     - +33 at placement, +88.9 at sign-off
      - 0
-     - +9.8
+     - +9.6 at sign-off
      - 0
      - 0
      - 39,301
