@@ -606,9 +606,11 @@ Clocking
 ``clk`` enters at the middle of the south edge and rises through the
 central south channel to the root buffer in the middle of the band. From
 there the tree feeds the west and east port registers, the band's logic
-and the macros. The clock pin of each macro lies at the far end of its pin
-channel, next to the core edge, so each channel has its own leaf buffer
-for its two macros.
+and the macros. The data macros are mirrored so that their clock and
+address pins face the band, because with the clock pins at the far end of
+their channels the macro clocks arrived 150 to 200 ps late and took
+thousands of hold buffers. Each macro's clock now arrives within 11 ps of
+the mean arrival at the registers that feed and take it.
 
 The walk loop is launched and captured by metadata macros, so the four
 metadata macros and the two index macros hang on one branch. A buffer
@@ -625,6 +627,12 @@ therefore placed along it and fed from one branch. Clock gates are placed
 as the last stage before their registers. ``reg_clk`` has a small separate tree
 at the middle of the south band.
 
+The tree is held to a skew of at most 5% of the period (55.6 ps) over the
+flops and the SRAM clock pins at the slow corner, with extracted wires,
+and its insertion delay is reported without a bound. The release build
+measures 31.7 ps of skew and 267 to 299 ps of insertion delay
+(``runs/``, release build).
+
 Scan
 ~~~~
 
@@ -633,8 +641,8 @@ The flops are swapped for scan flops after the floorplan and stitched into
 passes from the ``reg_clk`` tree to the ``clk`` tree, a lockup latch is
 inserted, because the constraints bound the paths between the two clocks
 and check no hold on them. ``scan_en`` is distributed by a buffer tree.
-At 100 MHz and about 1,140 flops a chain, a full load takes about
-11.4 us.
+At 100 MHz and 1,192 flops a chain (release build), a full load takes
+about 11.9 us.
 
 Poison revision
 ---------------
