@@ -86,3 +86,10 @@ max = 6
 [[goal]]
 figure = "bench_max_lookup_latency"
 max = 13
+
+# outline fixed at rtl freeze, 1.2 tall by 1 wide at 53% starting utilization
+# (die 246.24 by 295.38 um)
+[[goal]]
+figure = "die_area_um2"
+min = 72700.0
+max = 72770.0
