@@ -37,7 +37,7 @@ define synth_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth eqcheck synth-sum
+.PHONY: synth equivalence synth-sum
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,7 +50,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/vt_share.txt
 
-eqcheck: $(SYNTH_DIR)/$(EQ_DIR)/passed
+equivalence: $(SYNTH_DIR)/$(EQ_DIR)/passed
 
 $(SYNTH_DIR)/$(EQ_DIR)/inputs.sha256: synth-sum | $(EQ_NETLIST) $(SYNTH_NETLIST)
 	$(call synth_stamp,sha256sum $(EQ_NETLIST) rtl/files.f $(SYNTH_RTL) tools/eqcheck.yaml; \
