@@ -58,6 +58,6 @@ ci:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
 	@echo "ci: all landing checks passed"
