@@ -8,7 +8,7 @@ NETLIST ?= build/synth/wpq.v
 SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
-.PHONY: all ci floorplan pdn place cts route finish views picture check-floorplan \
+.PHONY: all ci floorplan pdn place cts route finish views picture poison-sources FORCE check-floorplan \
 	check-floorplan-bad signoff model clean
 
 all: views
@@ -30,6 +30,22 @@ route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(FLOW_DIR)/views/done
 picture: $(FLOW_DIR)/layout.png
+
+# poison revision: the frozen sources with the revision's patches applied to a copy
+POISON_DIR ?= build/eco/poison
+POISON_PATCHES := $(wildcard eco/poison/*.patch)
+
+poison-sources: $(POISON_DIR)/sources.sha256
+
+$(POISON_DIR)/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum rtl/* tb/* $(POISON_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(POISON_DIR)/rtl ]; then rm -f $@.new; else \
+		rm -rf $(POISON_DIR)/rtl $(POISON_DIR)/tb && cp -r rtl tb $(POISON_DIR)/ && \
+		for p in $(POISON_PATCHES); do patch -s -p1 -d $(POISON_DIR) < $$p || exit 1; done && \
+		mv $@.new $@ && echo "poison-sources: $(POISON_PATCHES) applied in $(POISON_DIR)"; fi
+
+FORCE:
 
 # the whole sign-off and the project's own checks, which all run even when one fails
 signoff: views check-floorplan
