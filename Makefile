@@ -8,7 +8,7 @@ NETLIST ?= build/synth/wpq.v
 SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
-.PHONY: all ci floorplan pdn place cts route finish views picture poison-sources FORCE check-floorplan \
+.PHONY: all ci floorplan pdn place cts route finish views picture pictures poison-sources FORCE check-floorplan \
 	check-floorplan-bad signoff model clean
 
 all: views
@@ -30,6 +30,14 @@ route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 views: $(FLOW_DIR)/views/done
 picture: $(FLOW_DIR)/layout.png
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/layout.png
+
+# the floorplan picture reads placement and pins only, so any placed DEF serves
+$(FLOW_DIR)/floorplan.png: $(PICTURE_DEF) flow/picture_floorplan.py
+	@mkdir -p $(@D)
+	DEF=$(PICTURE_DEF) IMAGE=$(abspath $@) PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		$(KLAYOUT_TOOL) -zz -r flow/picture_floorplan.py > $(FLOW_DIR)/picture_floorplan.log 2>&1 || \
+		{ rm -f $@; tail -20 $(FLOW_DIR)/picture_floorplan.log; exit 1; }
 
 # poison revision: the frozen sources with the revision's patches applied to a copy
 POISON_DIR ?= build/eco/poison
