@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=replay",
       "+test=power_fail",
-      "+test=registers"
+      "+test=registers",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

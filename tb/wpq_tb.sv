@@ -361,7 +361,7 @@ module wpq_tb;
   // link and dram policies
   int        rsp_ready_pct = 100;
 
-  typedef enum int {DW_ON, DW_RANDOM, DW_STALLS, DW_OFF, DW_HOLD_HOME, DW_SLOW_HOME} dw_mode_t;
+  typedef enum int {DW_ON, DW_RANDOM, DW_STALLS, DW_OFF, DW_HOLD_HOME, DW_SLOW_HOME, DW_DIRECTED} dw_mode_t;
   dw_mode_t  dw_mode = DW_ON;
   int        dw_pct = 100;
   longint    dw_stall_origin = 0;
@@ -715,6 +715,7 @@ module wpq_tb;
       DW_OFF: return 0;
       DW_RANDOM: return chance(dw_pct);
       DW_SLOW_HOME: return dw_addr - ring_line() < 34'd6146 || chance(dw_pct);
+      DW_DIRECTED: return directed_ready();
       DW_STALLS: return ((e - dw_stall_origin) % stall_spacing) >= STALL_CYCLES;
       DW_HOLD_HOME: begin
         if (dw_hold_active) begin
@@ -2564,6 +2565,312 @@ module wpq_tb;
 
   endclass
 
+  // directed runs
+  localparam int COUNT_GROUP = 64;
+  // the drain pauses a few cycles at each home write that frees a slot, four of them a run
+  localparam int DRAIN_IDLE_LIMIT = 16;
+
+  // port policy of the directed runs: ring beats pass at once, and a home write only while
+  // the oldest entry lies below retire_gate; with home_hold set it also waits that many
+  // cycles and for a write short of its mirror, which keeps a backlog from draining.
+  // second_cycle takes every beat in its second cycle instead.
+  bit [31:0] retire_gate = 0;
+  int        home_hold = 0;
+  bit        second_cycle = 0;
+
+  function automatic bit directed_ready();
+    bit again;
+    again = dw_prev_valid && !dw_prev_taken && dw_prev_reset == rst_fall_count;
+    if (dw_valid !== 1'b1) return 1;
+    if (second_cycle) return again;
+    if (dw_addr - ring_line() < 34'd6146) return 1;
+    if (!u_ref.seq_lt(u_ref.oldest_seq, retire_gate)) return 0;
+    return home_hold == 0 || (again && cycle + 1 - dw_offer_edge >= home_hold && !u_ref.mirror_complete());
+  endfunction
+
+  function automatic bit [33:0] line_outside();
+    bit [33:0] a;
+    do a = host_line(); while (avoid_bucket.exists(u_ref.bucket_of(a)));
+    return a;
+  endfunction
+
+  // the oldest entry is mirrored, so its home write is due
+  function automatic bit home_due();
+    return u_ref.live() != 0 && u_ref.log.exists(u_ref.oldest_seq)
+           && u_ref.log[u_ref.oldest_seq].data_done && u_ref.log[u_ref.oldest_seq].header_done;
+  endfunction
+
+  class directed extends bench;
+
+    bit brought_up;
+
+    // the directed runs share one simulation, and each later one starts from a
+    // quiet log, a core reset and an empty start
+    task automatic bring_up(bit [31:0] first);
+      if (!brought_up) begin
+        brought_up = 1;
+        super.bring_up(first);
+        return;
+      end
+      cycle_limit += cycle;
+      dw_mode = DW_ON;
+      quiesce();
+      core_reset();
+      wait_state(STATE_IDLE);
+      empty_start(first);
+    endtask
+
+    task automatic run_all();
+      run_bank_wait();
+      run_live_counts();
+      run_pfail_drain();
+    endtask
+
+    task automatic wait_acknowledged(int limit = 2000);
+      for (int n = 0; n < limit && u_ref.unacked() != 0; n++) @(step_done);
+      if (u_ref.unacked() != 0) begin
+        fail($sformatf("%0d writes unacknowledged after %0d cycles", u_ref.unacked(), limit));
+        $finish;
+      end
+    endtask
+
+    // A write waits at most 20 cycles for a bank that walks keep busy, so a DRAM stall that
+    // begins with empty data slots lets exactly MIRROR_DEPTH writes take their slots, and
+    // two more fill the input buffer. Seven entries four writes apart put every probe in
+    // the bank of the next write. The drain is idle behind the stall and no acknowledgement
+    // waits, so only the append's own hold-back can open the bank.
+    task automatic run_bank_wait();
+      int b;
+      bit [31:0] hot_seq;
+      longint stall_start;
+      longint taken;
+      cycle_limit = 200000;
+      bring_up(random32());
+      make_pool(200);
+      for (int rep = 0; rep < 6; rep++) begin
+        b = random_below(512);
+        avoid_bucket.delete();
+        avoid_bucket[b] = 1;
+        build_backlog(100, 5);
+        dw_pct = 2;
+        for (int j = 0; j < 28; j++) hw_queue.push_back(make_write(j % 4 == 0 ? line_in_bucket(b) : line_outside(), random_mask()));
+        wait_drivers_idle();
+
+        // the next write goes to the bank of the bucket's entries
+        hot_seq = u_ref.bucket_entries[b][0];
+        while (2'(u_ref.next_seq - hot_seq) != 2'd0) begin
+          hw_queue.push_back(make_write(line_outside(), random_mask()));
+          wait_drivers_idle();
+        end
+        wait_mirrored();
+        wait_acknowledged();
+        if (u_ref.bucket_live(b) != 7) fail($sformatf("bench: bucket %0d holds %0d live entries, expected 7", b, u_ref.bucket_live(b)));
+
+        // stall, let the drain fill its buffers, then walks back to back
+        dw_mode = DW_OFF;
+        wait_cycles(40);
+        hot_addr = line_in_bucket(b);
+        lk_pattern = PATTERN_FIXED;
+        lk_offer_pct = 100;
+        lk_auto = 1;
+        wait_cycles(30);
+
+        // writes into the stall
+        measure_start();
+        stall_start = writes_accepted;
+        hw_pattern = PATTERN_AVOID;
+        hw_offer_pct = 100;
+        hw_auto = 1;
+        wait_cycles(4 + 20 + 3 * MIRROR_DEPTH + 10);
+        taken = writes_accepted - stall_start;
+        measure = 0;
+        hw_auto = 0;
+        lk_auto = 0;
+        $display("bank wait %0d: bucket %0d in bank %0d, walks of %.2f probes, %0d writes taken in the stall",
+                 rep, b, 2'(hot_seq - u_ref.session_oldest), mean_probes(), taken);
+        if (mean_probes() < 6.5) fail($sformatf("bench: walks of %.2f probes, the bucket drained too soon", mean_probes()));
+        if (taken != MIRROR_DEPTH + 2)
+          fail($sformatf("%0d writes accepted in a DRAM stall against walks on the bank of the first, expected %0d",
+                         taken, MIRROR_DEPTH + 2));
+        dw_mode = DW_ON;
+        avoid_bucket.delete();
+        quiesce();
+      end
+      hw_pattern = PATTERN_SPREAD;
+      lk_pattern = PATTERN_SPREAD;
+    endtask
+
+    task automatic wait_slots(int count, string what);
+      for (int n = 0; n < 12 * count + 200; n++) begin
+        if (u_ref.mirror_seq == u_ref.next_seq && !(hw_valid && !hw_taken) && hw_queue.size() == 0) return;
+        @(step_done);
+      end
+      fail($sformatf("writes %0s waited for a slot: %0d of %0d still without their mirror",
+                     what, int'(u_ref.next_seq - u_ref.mirror_seq) + hw_queue.size() + (hw_valid && !hw_taken), count));
+      $finish;
+    endtask
+
+    // one timed walk a bucket, of as many probes as the bucket has live entries; the extra
+    // bucket holds one more
+    task automatic expect_probes(int group [$], int live, string what, int extra = -1);
+      foreach (group[i]) begin
+        int want;
+        want = group[i] == extra ? live + 1 : live;
+        if (u_ref.bucket_live(group[i]) != want)
+          fail($sformatf("bench: bucket %0d holds %0d live entries %0s, expected %0d", group[i], u_ref.bucket_live(group[i]), what, want));
+        timed_lookup(line_in_bucket(group[i]));
+      end
+    endtask
+
+    task automatic retire_to(bit [31:0] gate);
+      retire_gate = gate;
+      home_hold = 0;
+      for (int n = 0; n < 20000 && u_ref.seq_lt(u_ref.oldest_seq, gate); n++) @(step_done);
+      if (u_ref.oldest_seq != gate) begin
+        fail($sformatf("bench: oldest entry %08h, the drain did not reach %08h", u_ref.oldest_seq, gate));
+        $finish;
+      end
+      wait_cycles(20);
+    endtask
+
+    // Every bucket goes from empty to eight live entries and back, 64 buckets at a time.
+    // Each step is seen in the probes of a walk and in the slots that writes take, and the
+    // limit in a ninth write that must wait. The group's entries stay live behind a backlog
+    // in other buckets, which loses about one entry for two writes of the group.
+    task automatic run_live_counts();
+      int order [512];
+      cycle_limit = 2000000;
+      bring_up(random32());
+      for (int i = 0; i < 512; i++) order[i] = i;
+      for (int i = 511; i > 0; i--) begin
+        int j;
+        int t;
+        j = random_below(i + 1);
+        t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+      dw_mode = DW_DIRECTED;
+      for (int g = 0; g < 512 / COUNT_GROUP; g++) begin
+        int group [$];
+        bit [31:0] first;
+        bit [31:0] ninth;
+        group.delete();
+        avoid_bucket.delete();
+        for (int i = 0; i < COUNT_GROUP; i++) begin
+          group.push_back(order[COUNT_GROUP * g + i]);
+          avoid_bucket[order[COUNT_GROUP * g + i]] = 1;
+        end
+
+        // backlog
+        retire_gate = u_ref.next_seq + 32'h1000_0000;
+        home_hold = 8;
+        hw_pattern = PATTERN_AVOID;
+        hw_offer_pct = 100;
+        hw_auto = 1;
+        for (int n = 0; n < 40000 && u_ref.live() < COUNT_GROUP * 8 / 2 + 160; n++) @(step_done);
+        hw_auto = 0;
+        wait_drivers_idle();
+        first = u_ref.next_seq;
+        retire_gate = first;
+
+        // up, one entry a bucket a round
+        for (int k = 1; k <= 8; k++) begin
+          foreach (group[i]) hw_queue.push_back(make_write(line_in_bucket(group[i]), random_mask()));
+          wait_slots(COUNT_GROUP, $sformatf("to buckets of %0d live entries", k - 1));
+          wait_acknowledged();
+          if (!u_ref.seq_lt(u_ref.oldest_seq, first)) begin
+            fail($sformatf("bench: the backlog ran out in round %0d of group %0d", k, g));
+            $finish;
+          end
+          wait_cycles(20);
+          expect_probes(group, k, "after appends");
+        end
+        $display("live counts: group %0d at eight entries a bucket, %0d backlog entries left", g, int'(first - u_ref.oldest_seq));
+
+        // a ninth write
+        ninth = u_ref.next_seq;
+        hw_queue.push_back(make_write(line_in_bucket(group[0]), random_mask()));
+        wait_drivers_idle();
+        wait_cycles(60);
+        if (!u_ref.seq_lt(u_ref.oldest_seq, first)) fail($sformatf("bench: the backlog ran out before the ninth write of group %0d", g));
+        if (u_ref.mirror_seq != ninth) fail($sformatf("write %08h to bucket %0d of eight live entries got its slot with none retired", ninth, group[0]));
+
+        // down, one entry a bucket a round; the ninth write takes its slot in the first
+        for (int k = 7; k >= 0; k--) begin
+          retire_to(first + 32'(COUNT_GROUP * (8 - k)));
+          expect_probes(group, k, "after retirements", group[0]);
+        end
+        retire_gate = u_ref.next_seq + 32'h1000_0000;
+        quiesce();
+      end
+      dw_mode = DW_ON;
+      hw_pattern = PATTERN_SPREAD;
+      avoid_bucket.delete();
+    endtask
+
+    // While an accepted write waits for its slot the drain runs as it does before a power
+    // fail, so the port never idles with a home write due. The DRAM takes each beat in its
+    // second cycle, so the next home write is granted while the port is still occupied.
+    task automatic drain_for_waiting_write(bit power_fails);
+      int b;
+      int idle;
+      int window;
+      string phase;
+      phase = power_fails ? "after power fail" : "before power fail";
+      b = random_below(512);
+      avoid_bucket.delete();
+      avoid_bucket[b] = 1;
+      build_backlog(150, 5);
+      dw_pct = 3;
+      for (int j = 0; j < 12; j++) hw_queue.push_back(make_write(line_in_bucket(b), partial_mask()));
+      for (int n = 0; n < 400 && !u_ref.write_waiting(); n++) @(step_done);
+      if (!u_ref.write_waiting()) fail("bench: no write waits on the full bucket");
+      wait_cycles(10);
+      second_cycle = 1;
+      dw_mode = DW_DIRECTED;
+      if (power_fails) power_fail_assert();
+      wait_cycles(u_ref.PFAIL_SETTLE + 4);
+
+      // idle port cycles until the last waiting write has its slot
+      idle = 0;
+      window = 0;
+      while (u_ref.write_waiting() && window < 20000) begin
+        @(step_done);
+        window++;
+        if (dw_valid !== 1'b1 && home_due()) idle++;
+      end
+      $display("drain for a waiting write %0s: port idle in %0d of %0d cycles with a home write due", phase, idle, window);
+      if (u_ref.write_waiting()) fail("the write waiting for a slot never got one");
+      if (idle > DRAIN_IDLE_LIMIT)
+        fail($sformatf("port idle in %0d cycles with a home write due while a write waited %0s, limit %0d",
+                       idle, phase, DRAIN_IDLE_LIMIT));
+      second_cycle = 0;
+      dw_mode = DW_ON;
+      avoid_bucket.delete();
+      if (power_fails) begin
+        wait_pfail_done(1);
+        power_loss();
+        wait_state(STATE_IDLE);
+        replay();
+      end
+      quiesce();
+    endtask
+
+    task automatic run_pfail_drain();
+      cycle_limit = 300000;
+      bring_up(random32());
+      make_pool(300);
+      for (int rep = 0; rep < 3; rep++) begin
+        drain_for_waiting_write(0);
+        drain_for_waiting_write(1);
+      end
+    endtask
+
+  endclass
+
+  directed directed_steps;
+
   bench steps;
 
   // run selection
@@ -2622,6 +2929,10 @@ module wpq_tb;
       "replay":     steps.run_replay();
       "power_fail": steps.run_power_fail();
       "registers":  steps.run_registers();
+      "directed": begin
+        directed_steps = new;
+        directed_steps.run_all();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
