@@ -2938,7 +2938,7 @@ module wpq_tb;
 
     $display("FIGURE cycles %0d", cycle);
     $display("writes %0d lookups %0d responses %0d DRAM writes %0d", writes_accepted, lookups_accepted, responses_done, dram_writes);
-    if (u_ref.errors != 0) $display("BENCH FAIL: %0d errors, first: %s", u_ref.errors, u_ref.last_error);
+    if (u_ref.errors != 0) $display("BENCH FAIL: %0d errors, the last: %s", u_ref.errors, u_ref.last_error);
     else $display("BENCH PASS");
     $finish;
   end
