@@ -714,7 +714,33 @@ Run             Contents
                 and during replay and header invalidation
 ``registers``   All registers, access rules by state, and resets of one
                 domain during an access
+``directed``    Every bucket taken from 0 to 8 live entries and back, each
+                level checked by slot, walk latency and a waiting ninth
+                write; a bank kept busy by walks through a DRAM stall, with
+                exactly ``MIRROR_DEPTH + 2`` writes accepted; and the drain
+                around a power fail, with a home write due never left idle
+                for more than 16 cycles while a write waits for a slot
+``poison``      Poison revision only: poisoned entries met first, behind
+                partial and full cover, on another line of the chain, on the
+                seventh and eighth probe, in the append write register, and
+                after replay
 ==============  ==============================================================
+
+The poison revision runs every run with ``+poison``, which switches the
+model to the revision's lookup rule (*Interface*, section Lookup). The
+sign-off command takes at most 12 runs a bench, so the three directed
+cases share one run, each after a core reset and an empty start.
+
+Mutation analysis leaves one survivor, in ``reg_if``: a write's
+acknowledgement that carries the read data of the access instead of 0.
+The equivalence check shows that the mutant differs from the RTL, from a
+state that the check does not restrict to reachable ones. A simulation
+from reset shows the difference only after a ``reg_rst_n`` pulse of one
+cycle, shorter than the 4-cycle minimum in *Interface*, section Resets:
+the pulse clears a request while a read's acknowledgement is still in the
+crossing, and a write that follows at once completes on it. Pulses of 2
+to 6 cycles showed no difference. This rests on that reasoning and the
+sweep, not on a proof, and the mutant stays listed with that reason.
 
 The runs print these figures, which are held to the targets of the
 specification's limits.
