@@ -63,18 +63,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 		$(KLAYOUT_TOOL) -zz -r flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1 || \
 		{ rm -f $@; tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
 
-# the models take the functional mode without the input drivers, which would count the
-# slow library's buffer into every arc
-$(FLOW_DIR)/views/done: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl constraints/func.sdc $(SDC)
-	@mkdir -p $(@D)
-	{ cat constraints/func.sdc; grep -v set_driving_cell $(SDC); } > $(@D)/func.sdc
-	for corner in slow fast; do \
-		$(PNR_ENV) CORNER=$$corner VIEW_SDC=$(@D)/func.sdc $(PNR_TOOL) -exit flow/views.tcl > $(@D)/views_$$corner.log 2>&1 || \
-			{ grep -i error $(@D)/views_$$corner.log | tail -20; exit 1; }; \
-	done
-	cp $(FLOW_DIR)/final.gds $(@D)/wpq.gds
-	touch $@
-
 PICTURE_DEF ?= $(FLOW_DIR)/final.def
 $(FLOW_DIR)/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	DEF=$(PICTURE_DEF) IMAGE=$(abspath $@) $(OPENROAD_CMD) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || \
