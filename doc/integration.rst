@@ -10,6 +10,31 @@ and test it. Port behaviour and the register map are in *Interface*, and
 the floorplan behind the figures below is in *Specification*, section
 Floorplan.
 
+Revisions
+---------
+
+The block ships in two revisions. The poison revision is a functional ECO
+on the routed base (*Specification*, section Poison revision). Both have
+the same outline, pins, clock tree, power grid and free M7 tracks, and the
+views of both name the cell ``wpq``, so either fits the same place in the
+top without a change to the floorplan or to the top's routing.
+
+========  ================  ==================================  ===========================
+Revision  Sign-off level    Views                               ``rsp_poison``
+========  ================  ==================================  ===========================
+Base      ``wpq``           ``build/flow/views/``               Tied to 0, no timing arc
+Poison    ``wpq_poison``    ``build/eco/poison/flow/views/``    Registered, timed as a
+                                                                host output
+========  ================  ==================================  ===========================
+
+A revision is chosen by taking all of its views from its own folder. The
+GDS, netlist, parasitics and timing models differ between the revisions,
+so the views of the two cannot be mixed. The only difference at the ports
+is ``rsp_poison``. In the base revision it is always 0 and its model has
+no arc. In the poison revision it rises with a lookup response that stopped
+at a poisoned entry (*Interface*, section Lookup), and it has the clock to
+output arc and the budget of the other host outputs.
+
 Clocks
 ------
 
@@ -22,13 +47,15 @@ Clock                   Period       Source
 Both, in shift mode     10 ns        The tester
 ======================  ===========  ==========================================
 
-The block contains the clock trees of both clock pins. The Liberty
-views carry their insertion delay, so the top balances its registers at
-the far end of each link against the block's port registers rather than
-against the clock pin. No clock is generated or divided inside the block.
+The block contains the clock trees of both clock pins. The timing models
+carry the insertion delay as clock tree path arcs, and at zero input slew
+the ``clk`` tree takes 255 to 299 ps at SS and 161 to 192 ps at FF (base
+views). The top therefore balances its registers at the far end of each
+link against the block's port registers rather than against the clock pin.
+No clock is generated or divided inside the block.
 
-Resets
-------
+Resets and start-up
+-------------------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain.
 Both are asynchronous inputs and need no synchronizer at the top. Their
@@ -38,10 +65,12 @@ the whole minimum length. A reset given while the clock is stopped takes
 effect only once the clock starts. In test mode both pins act directly as
 synchronous resets, so the tester drives them like any other input.
 
-After ``rst_n`` the host write and lookup links stay closed until software
-gives a start command (*Interface*, section Starting up). An empty start
-writes 2,048 header beats and two checkpoints before the links open, so it
-takes at least 2,050 cycles with DRAM accepting each beat at once. The
+After ``rst_n`` is released the block clears its index for 256 cycles.
+The host write and lookup links then stay closed until software gives a
+start command (*Interface*, section Starting up). An empty start writes
+2,052 beats (two cleared checkpoints, 2,048 header beats and two
+checkpoints) before the links open, so with DRAM accepting each beat at
+once the links open no earlier than 2,308 cycles after the release. The
 end of a replay writes 1,024 header beats, or 1,025 when the stopping
 point is odd.
 
@@ -65,8 +94,8 @@ The south pins stand within a 14 um span at the middle of the south edge.
 The exact positions are in the LEF. Each port is registered just inside
 its edge.
 
-Port budgets
-------------
+Port timing
+-----------
 
 The budgets count from the mean clock arrival at the block's port
 registers. An input is timed as arriving the stated delay after the clock
@@ -87,46 +116,82 @@ The delay applies to inputs and outputs alike. The block is timed with a
 ``BUFx2_ASAP7_75t_L`` driving each input and the loads above on its
 outputs. Hold is checked with zero minimum delay at all ports.
 ``rst_n``, ``reg_rst_n`` and ``pwr_fail`` have no budget, because each
-enters through a two-flop synchronizer. The wire from each of these pins to its first flop is held
-to one ``clk`` period.
+enters through a two-flop synchronizer. The wire from each of these pins
+to its first flop is held to one ``clk`` period inside the block.
+
+The constraint views (``wpq_slow.sdc``, ``wpq_fast.sdc``) give these
+budgets as plain numbers against the clock edge at the block's clock
+ports, one file for each corner, because the insertion delay differs
+between the corners. Each delay is the budget moved by the clock arrival
+at the reference register, the register nearest the mean arrival,
+taken at the end of its early-to-late window that is worse for the check.
+The arrivals are listed at the head of each file (253.1 to 297.4 ps for
+``clk`` at SS and 161.4 to 188.0 ps at FF, base views). A host input at
+SS, for example, has 742.4 ps at setup and 253.1 ps at hold. The files also carry the clocks,
+their uncertainty, the loads, the case analysis of functional mode, the
+bounds of the asynchronous inputs and the 5% derates. They name nothing
+inside the block, and they need no other file.
+
+The models' setup and hold checks are derated already, while their clock
+to output arcs are not, so the top must time the instance with the derates
+that the constraint views give. Timed so, the models give every input the
+block's own slack within 0.3 ps. They time each output 8 to 20 ps tighter
+at SS and 6 to 13 ps tighter at FF, because they cannot credit the clock
+path that the output's register shares with the reference register (base
+views). The bounds of ``rst_n``, ``reg_rst_n`` and ``pwr_fail`` are met
+inside the block, and the models read them with more slack than they have.
+
+Hold at the inputs relies on the driver. With ideal inputs the models show
+hold misses of up to 22 ps at SS and 7 ps at FF (base views), which the
+delay of a ``BUFx2_ASAP7_75t_L`` covers. The top's driver and wire on each
+input must therefore be at least that slow.
+
+The timing views are of the functional mode. The scan paths are not in
+the models, and in shift mode the top keeps its scan connections within
+the shift budgets above.
 
 M7 reservation
 --------------
 
 Every third M7 track over the whole block is left free for the
-controller's DRAM data bus, which runs north-south over it. The free
-tracks are the first M7 track of the kit's grid (0.016 um from the
-block's west edge) and every third one after it, at a 0.192 um pitch,
-about 1,320 tracks over the block's width. The block's routes and
-power straps use only the other two tracks in three, and the LEF leaves
-the free tracks unobstructed. The block must be placed unmirrored, at an
-x origin on the 0.064 um M7 grid, so that its free tracks fall on the
-top's tracks.
+controller's DRAM data bus. The free tracks are the first M7 track of the
+kit's grid (0.016 um from the block's west edge) and every third one after
+it, at a 0.192 um pitch, which gives 1,283 tracks over the block's width.
+The block's routes and power straps use only the other two tracks in
+three. In the LEF the M7 obstruction leaves a window of 0.096 um around
+each free track, the width of a minimum M7 wire and its spacing on either
+side (0.064 um at the west edge). The block must be placed in R0 or MX,
+which keep the x positions of the tracks, at an x origin on a multiple of
+0.064 um, so that its free tracks fall on the top's tracks.
 
 Power
 -----
 
-The block has one supply and one ground (``VDD``, ``VSS``). Its grid ends
-in M8 and M9 straps, 1.6 um wide at a 21.6 um pitch, which are its supply
-pins, and the top's grid connects to them.
-The block is signed off with its straps taken as ideal sources and a
-static drop of 2% of the supply on each rail. The top's own drop down to
-those straps adds to it, so the top must budget its share separately.
+The block has one supply and one ground (``VDD``, ``VSS``). Its supply pins
+are its 23 ``VDD`` and 23 ``VSS`` straps on M9, 1.6 um wide and 293.2 um
+long. Each net's straps repeat every 10.8 um, and the first ``VSS`` and
+``VDD`` straps start 2.22 um and 4.82 um from the west edge. The M8
+straps below them are part of the block and appear in the LEF as
+obstructions. The top's grid must connect to every M9 strap.
 
-With all macros active, the macros alone draw 62.4 mW (twenty
-``fakeram_256x128`` at 3.0 mW and two ``fakeram7_256x32`` at 1.2 mW). The
-logic's power is taken from the activity of the sustained workload at
-sign-off and is given in the run records. It is not known before the
-first routed layout.
+The block's static drop is held to 2% of the supply on each rail, with
+every M9 strap taken as an ideal source, and measures 1.04% (7.3 mV) with
+the sustained workload at 141.2 mW (release build). The top's own drop
+down to the straps adds to the block's, so the chip's drop budget must
+hold the top's share beside the block's 2%.
+
+For the drop, each macro is taken as active at its limit figure, which
+gives 62.4 mW for the macros alone (twenty ``fakeram_256x128`` at 3.0 mW
+and two ``fakeram7_256x32`` at 1.2 mW).
 
 Scan
 ----
 
 The block has full scan in 12 chains, from ``scan_in[k]`` to
 ``scan_out[k]``, shifted at 100 MHz with ``scan_en`` and ``test_mode`` at
-1 (*Interface*, section Test). The chains are planned at about 1,140 flops
-each, so a full load takes about 11.4 us. ``scan_en`` also drives the test
-enable of all clock gates, and ``test_mode`` bypasses the reset
+1 (*Interface*, section Test). A chain holds about 1,192 flops (release
+build), so a full load takes about 11.9 us. ``scan_en`` also drives the
+test enable of all clock gates, and ``test_mode`` bypasses the reset
 synchronizers. Capture runs on the shift clock, and no at-speed capture
 mode is constrained. In functional mode the top must hold ``scan_en`` and
 ``test_mode`` at 0.
@@ -147,12 +212,14 @@ What the integrator provides
   ``PFAIL_DONE`` while DRAM still accepts writes. The block then writes
   the mirror beats of the records it has accepted, a home write it has
   already offered, and one checkpoint.
+* Drivers on the inputs that meet the hold note of `Port timing`_.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from the routed
-databases, in ``build/handoff/base/`` and ``build/handoff/poison/``.
+``make views`` builds the views of the routed database in ``FLOW_DIR``
+into its ``views/`` folder. The base is built with the default folder and
+the poison revision with ``FLOW_DIR=build/eco/poison/flow``.
 
 ======================================  =====================================
 View                                    Contents
@@ -162,13 +229,19 @@ View                                    Contents
 ``wpq.lef``                             Abstract with pins, obstructions and
                                         the free M7 tracks
 ``wpq_slow.lib``, ``wpq_fast.lib``      Timing models at SS (0.63 V, 100 C)
-                                        and FF, written one corner a session
-``wpq.v``                               Routed netlist with scan stitched
-``wpq_slow.spef``, ``wpq_fast.spef``    Extracted parasitics per corner
-``wpq_func.sdc``, ``wpq_shift.sdc``     Constraints of each mode
+                                        and FF (0.77 V, 0 C)
+``wpq_slow.sdc``, ``wpq_fast.sdc``      Constraints of functional mode at
+                                        each corner, as numbers
+``wpq.v``                               Routed netlist with scan stitched,
+                                        without taps and fill
+``wpq_slow.spef``, ``wpq_fast.spef``    Extracted parasitics
 ======================================  =====================================
 
-The Liberty views are written from constraints without the driving-cell
-lines, so the top's drivers are not counted twice. The poison
-revision has the same outline, pins, clock tree and power grid as the
-base, so the views of either fit the same place in the top.
+Each model is written in a session that holds its corner alone, because
+with both corners loaded the fast model would take the slow corner's clock
+to output. The models are written from constraints without the input
+drivers, so the top's drivers are not counted twice. The kit has one set
+of extraction rules, so the two parasitics files hold the same wires. The
+993 drivers that the parasitics leave out drive no load (base views).
+OpenSTA's ``report_lib_cell`` crashes on the clock tree path arcs of the
+models, which its timing reads without fault.
