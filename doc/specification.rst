@@ -588,11 +588,12 @@ Routing and power
 
 Signals route on M2 to M7. Routes that leave a tier use M5 and M6 over the
 macros, which block M1 to M4. A routing blockage covers every third M7
-track over the whole die (about 1,320 of them) for the controller's DRAM
+track over the whole die (1,283 of them in the release build) for the controller's DRAM
 data bus, which runs north-south over the block. East-west routing is not
 reduced by it.
 
-M8 and M9 carry the power grid, in 1.6 um straps at a 21.6 um pitch. The
+M8 and M9 carry the power grid, in 1.6 um straps, a VDD and a VSS strap
+every 10.8 um on each layer. The
 standard-cell rows have M1 and M2 rails, joined to the grid through M5, M6
 and M7 straps. On M7 the straps stand only on tracks that the block keeps.
 Over the macros, via stacks go down to the macros' M4 supply stripes. The
