@@ -9,7 +9,7 @@ SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
 .PHONY: all ci floorplan pdn place cts route finish views picture pictures poison-sources FORCE check-floorplan \
-	check-floorplan-bad signoff model clean
+	check-floorplan-bad cell-classes signoff model clean
 
 all: views
 
@@ -65,6 +65,13 @@ clean:
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/3_place.def
 	@$(call floorplan_check,$(FLOW_DIR)/1_floorplan.def,utilization,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_1.log)
 	@$(call floorplan_check,$(FLOW_DIR)/3_place.def,keepouts pins macros chains layers,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_3.log)
+
+# instances of the routed layout by the step that made them
+cell-classes: $(FLOW_DIR)/final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	@LAYOUT=$< REPORT=$(FLOW_DIR)/reports/cell_classes.txt SETTINGS=flow/settings.tcl \
+		$(OPENROAD_CMD) scripts/cell_classes.tcl > $(FLOW_DIR)/reports/cell_classes.log 2>&1; status=$$?; \
+		grep -v -E "^\[(INFO|WARNING)" $(FLOW_DIR)/reports/cell_classes.log; exit $$status
 
 # the check must refuse a host pin on the east edge
 check-floorplan-bad:
