@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $route_hold_margin
+repair_hold $global_route_hold_margin
 detailed_placement
 check_placement
 global_connect

@@ -14,7 +14,9 @@ set macro_libs [list \
 set threshold_tags {R L SL}
 set corner_tags {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# hold repair left the LVT delay cells unused and padded with plain RVT buffers, so the RVT
+# delay cells are the ones freed for it
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # floorplan
 set target_utilization 0.53
@@ -96,6 +98,10 @@ set clock_cluster_size 24
 set clock_max_skew 30
 set setup_margin 0
 set hold_margin 5
+
+# hold repair pads every end that meets hold narrowly unless its margin is below zero, so
+# on global routes it takes the misses alone and the padding waits for extracted wires
+set global_route_hold_margin -0.1
 set route_hold_margin 2
 
 # routing
