@@ -39,9 +39,9 @@ diff -ru a/rtl/response_if.sv b/rtl/response_if.sv
    // acknowledgements in sequence order
 @@ -33,6 +34,7 @@
    typedef struct packed {
++    logic                 poison;
      logic [LINE_BITS-1:0] line;
      logic [MASK_BITS-1:0] coverage;
-+    logic                 poison;
    } result_t;
  
    logic                reset;
@@ -50,7 +50,7 @@ diff -ru a/rtl/response_if.sv b/rtl/response_if.sv
  
      always_ff @(posedge queue_clk[e]) begin
 -      stored <= '{line: result_line, coverage: result_cover};
-+      stored <= '{line: result_line, coverage: result_cover, poison: result_poison};
++      stored <= '{poison: result_poison, line: result_line, coverage: result_cover};
      end
  
      assign queue[e] = stored;
