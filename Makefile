@@ -9,7 +9,7 @@ SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
 .PHONY: all ci floorplan pdn place cts route finish views picture pictures poison-sources FORCE check-floorplan \
-	check-floorplan-bad cell-classes signoff model clean
+	check-floorplan-bad cell-classes signoff signoff-base signoff-poison model clean
 
 all: views
 
@@ -55,9 +55,19 @@ $(POISON_DIR)/sources.sha256: FORCE
 
 FORCE:
 
-# the whole sign-off and the project's own checks, which all run even when one fails
-signoff: views check-floorplan
-	signoff run signoff/wpq.toml; status=$$?; $(MAKE) check-own || status=1; exit $$status
+# the whole sign-off of both revisions and the project's own checks on each, which all
+# run even when one fails; SIGNOFF_ARGS takes --record or --release
+SIGNOFF_ARGS ?=
+
+signoff: signoff-base signoff-poison
+
+signoff-base: views check-floorplan
+	signoff run signoff/wpq.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own || status=1; exit $$status
+
+signoff-poison: views poison-sources
+	$(MAKE) eco
+	$(MAKE) views FLOW_DIR=$(POISON_DIR)/flow
+	signoff run signoff/wpq_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
 
 clean:
 	rm -rf build/synth $(FLOW_DIR) build/signoff
