@@ -1,0 +1,47 @@
+name,figure,value
+wpq,bench_ack_wait_max,7
+wpq,bench_append_interval,2.416
+wpq,bench_busy_bank_append_interval,3.041
+wpq,bench_busy_bank_home_gap,12
+wpq,bench_busy_bank_mean_probes,7
+wpq,bench_busy_bank_write_gap,10
+wpq,bench_cycles,17987
+wpq,bench_first_probe_latency,6
+wpq,bench_hot_bank_append_interval,3.694
+wpq,bench_hot_bank_lookup_interval,3.746
+wpq,bench_hot_bank_mean_probes,3.02
+wpq,bench_hot_bank_paced_append_interval,3
+wpq,bench_hot_bank_paced_lookup_interval,3
+wpq,bench_hot_bank_paced_mean_probes,1.49
+wpq,bench_hot_bank_paced_write_gap,3
+wpq,bench_hot_bank_write_gap,10
+wpq,bench_hot_line_append_interval,2.611
+wpq,bench_hot_line_full_append_interval,2.546
+wpq,bench_hot_line_full_lookup_interval,2.079
+wpq,bench_hot_line_lookup_interval,2.111
+wpq,bench_hot_line_mean_probes,1.11
+wpq,bench_lookup_interval,2.438
+wpq,bench_lookup_latency,13
+wpq,bench_mean_probes,1.69
+wpq,bench_pfail_checkpoint_cycles,230
+wpq,bench_stall_append_interval,3
+wpq,bench_stall_occupancy_early,6
+wpq,bench_stall_occupancy_late,6
+wpq,bench_stride_append_interval,2.263
+wpq,bench_stride_lookup_interval,2.013
+wpq,bench_stride_mean_probes,1.02
+wpq,bench_sustained_from_ns,3741
+wpq,bench_sustained_to_ns,17073
+wpq,cell_area_um2,10220.1
+wpq,core_area_um2,71569.1
+wpq,die_area_um2,72734.4
+wpq,excepted_endpoints,616
+wpq,exceptions,10
+wpq,hold_slack_ns,0.009337
+wpq,max_delays_ns,1.111
+wpq,period_ns,1.111
+wpq,power_mw,141.075
+wpq,setup_slack_ns,0.097938
+wpq,synth_cells,49955
+wpq,timed_endpoints,65484
+wpq,wire_length_um,1.14401e+06
