@@ -9,7 +9,7 @@ SDC ?= constraints/wpq.sdc
 FLOW_DIR ?= build/flow
 
 .PHONY: all ci floorplan pdn place cts route finish views picture pictures poison-sources FORCE check-floorplan \
-	check-floorplan-bad cell-classes signoff signoff-base signoff-poison model clean
+	check-floorplan-bad cell-classes signoff signoff-base signoff-poison check-own-poison model clean
 
 all: views
 
@@ -64,6 +64,15 @@ signoff: signoff-base signoff-poison
 signoff-base: views check-floorplan
 	signoff run signoff/wpq.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own || status=1; exit $$status
 
+# the own checks on the revision's netlists and layout, the floorplan taken from the base
+check-own-poison:
+	$(MAKE) check-scan-poison
+	$(MAKE) check-four-state GATE_NETLIST=$(POISON_DIR)/synth/wpq.v CHECK_DIR=$(POISON_DIR)/checks
+	$(MAKE) check-targets ROUTED_DEF=$(POISON_DIR)/flow/final.def FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def \
+		ROUTED_SPEF=$(POISON_DIR)/flow/views/wpq_slow.spef CHECK_DIR=$(POISON_DIR)/checks
+	$(MAKE) check-supply-wiring check-supply-wiring-bad
+	$(MAKE) equivalence-poison
+
 signoff-poison: views poison-sources
 	$(MAKE) eco
 	$(MAKE) views FLOW_DIR=$(POISON_DIR)/flow
@@ -97,6 +106,8 @@ CI_OUT ?= build/ci
 
 ci:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) poison-sources
+	signoff run signoff/wpq_poison.toml --only design,bench --out $(CI_OUT)/poison
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
