@@ -775,7 +775,7 @@ parameter were fixed then from that commit's synthesis and placement at 53%
 utilization of a 1.2 by 1 rectangle, and the floorplan now takes the
 frozen core instead of computing it. After freeze an RTL change needs a
 reason from a report, a review or a failing test. The frozen figures are
-those of the release build of ``runs/``.
+those of the release build of ``runs/`` (flow of commit ``6738b26``).
 
 =============================  ======================  ======================
 Item                           Planned                 Frozen
@@ -788,3 +788,23 @@ Placed instances               48,000                  65,443 (5,722 taps)
 Core                           251.86 um x 302.40 um   244.08 um x 293.22 um
 Die                            254.02 um x 304.56 um   246.24 um x 295.38 um
 =============================  ======================  ======================
+
+The measured placed size replaces the plan's 48,000 instances as the
+corrected planned size of the block. It is taken from the whole sign-off
+run on a clean clone of commit ``220f6f4``, after the hold repair was
+reworked (``runs/05_closure.rst``).
+
+=================================  ============
+Item                               Instances
+=================================  ============
+Planned                            48,000
+Standard cells, sign-off's count   62,021
+SRAM macros                        22
+Taps and end caps                  5,737
+Corrected planned size             67,780
+=================================  ============
+
+Of the standard cells, 48,945 come from synthesis (14,311 of them
+registers), 2,494 are port buffers, 7,045 timing repair cells, 2,430 hold
+buffers, 934 clock tree buffers, and the rest clock gates, lockup
+latches, spare and tie cells (``make cell-classes``).
