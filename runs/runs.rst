@@ -56,15 +56,38 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,301
+   * - 5
+     - Reworked hold repair, clean clone of ``220f6f4``, whole sign-off
+       with ``--record`` and a release run
+     - routed
+     - +97.9 at sign-off
+     - 0
+     - +9.3 at sign-off
+     - 0
+     - 0
+     - 39,012
+   * - 6
+     - Poison revision by ECO on run 5 (20 cells added, none moved)
+     - routed
+     - +97.3 at sign-off
+     - 0
+     - +7.6 at sign-off
+     - 0
+     - 0
+     - 39,014
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
-`Release build`_ (each in a file of its own in this folder).
+`Release build`_, `Closure`_, `Poison ECO`_ and `Release`_ (each in a file
+of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
 .. _Reworked flow: 03_reworked_flow.rst
 .. _Release build: 04_release_build.rst
+.. _Closure: 05_closure.rst
+.. _Poison ECO: 06_poison_eco.rst
+.. _Release: 07_release.rst
