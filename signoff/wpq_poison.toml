@@ -85,7 +85,7 @@ names = ["scan_lockup_core", "scan_lockup_register"]
 reason = "lockup latches where chain 11 passes into and out of the reg_clk flops"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,poison"
 
 # the outline frozen with the rtl
 [[goal]]
