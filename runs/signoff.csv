@@ -45,3 +45,50 @@ wpq,setup_slack_ns,0.097938
 wpq,synth_cells,49955
 wpq,timed_endpoints,65484
 wpq,wire_length_um,1.14401e+06
+wpq_poison,bench_ack_wait_max,7
+wpq_poison,bench_append_interval,2.429
+wpq_poison,bench_busy_bank_append_interval,2.959
+wpq_poison,bench_busy_bank_home_gap,12
+wpq_poison,bench_busy_bank_mean_probes,7
+wpq_poison,bench_busy_bank_write_gap,10
+wpq_poison,bench_cycles,17909
+wpq_poison,bench_first_probe_latency,6
+wpq_poison,bench_hot_bank_append_interval,3.731
+wpq_poison,bench_hot_bank_lookup_interval,3.288
+wpq_poison,bench_hot_bank_mean_probes,2.69
+wpq_poison,bench_hot_bank_paced_append_interval,3
+wpq_poison,bench_hot_bank_paced_lookup_interval,3
+wpq_poison,bench_hot_bank_paced_mean_probes,1.25
+wpq_poison,bench_hot_bank_paced_write_gap,3
+wpq_poison,bench_hot_bank_write_gap,11
+wpq_poison,bench_hot_line_append_interval,2.623
+wpq_poison,bench_hot_line_full_append_interval,2.539
+wpq_poison,bench_hot_line_full_lookup_interval,2.077
+wpq_poison,bench_hot_line_lookup_interval,2.1
+wpq_poison,bench_hot_line_mean_probes,1.09
+wpq_poison,bench_lookup_interval,2.4
+wpq_poison,bench_lookup_latency,13
+wpq_poison,bench_mean_probes,1.63
+wpq_poison,bench_pfail_checkpoint_cycles,243
+wpq_poison,bench_stall_append_interval,3
+wpq_poison,bench_stall_occupancy_early,6
+wpq_poison,bench_stall_occupancy_late,6
+wpq_poison,bench_stride_append_interval,2.266
+wpq_poison,bench_stride_lookup_interval,2.01
+wpq_poison,bench_stride_mean_probes,1.02
+wpq_poison,bench_sustained_from_ns,3741
+wpq_poison,bench_sustained_to_ns,17073
+wpq_poison,cell_area_um2,10223.7
+wpq_poison,core_area_um2,71569.1
+wpq_poison,die_area_um2,72734.4
+wpq_poison,eco_cells,20
+wpq_poison,excepted_endpoints,616
+wpq_poison,exceptions,10
+wpq_poison,hold_slack_ns,0.007611
+wpq_poison,max_delays_ns,1.111
+wpq_poison,period_ns,1.111
+wpq_poison,power_mw,141.01
+wpq_poison,setup_slack_ns,0.097266
+wpq_poison,synth_cells,51584
+wpq_poison,timed_endpoints,65510
+wpq_poison,wire_length_um,1.14499e+06
