@@ -45,7 +45,8 @@ $(SYNTH_DIR)/inputs.sha256: synth-sum
 	$(call synth_stamp,sha256sum rtl/files.f $(SYNTH_RTL) constraints/wpq.sdc tools/synth.tcl; \
 		echo MIRROR_DEPTH=$(MIRROR_DEPTH); $(SYNTH_TOOL) --version)
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+# the choices of the base's build guide the synthesis of a revision (tools/eco.mk)
+$(SYNTH_NETLIST) $(SYNTH_DIR)/choices.txt &: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/vt_share.txt

@@ -54,7 +54,14 @@ read_sdc -read_dir /opt/signoff $sdc
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize -effort high -stages $out_dir/stages
+# a revision is built like the base: like=FILE names the base's operator choices, so that
+# unchanged logic keeps its form and the routed base can be proved against the new netlist
+set like_args {}
+if {[info exists like] && $like ne ""} {
+    set like_args [list -like $like]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like_args
+report_choices > $out_dir/choices.txt
 write_netlist $out_dir/wpq.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
