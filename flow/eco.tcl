@@ -423,6 +423,50 @@ foreach name [dict keys $touched] {
   }
 }
 
+# the new cells take the drive their loads ask for: every other cell, and every net that no
+# new cell drives, is held, so the repairs can only resize the new cells and buffer their
+# outputs; paths through them are repaired up to the margin that leaves the walk loop the
+# slack the base kept beyond the revision's stop term
+set is_added {}
+foreach inst $added {
+  dict set is_added $inst 1
+}
+set released {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend released $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driven_by_new 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $is_added [$iterm getInst]]} {
+      set driven_by_new 1
+    }
+  }
+  if {!$driven_by_new} {
+    $net setDoNotTouch 1
+    lappend released $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach object $released {
+  $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] && ![dict exists $is_added $inst] && \
+      ![string match FILLER* [[$inst getMaster] getName]]} {
+    lappend added $inst
+    dict set is_added $inst 1
+  }
+}
+
 # only the new cells move
 set held {}
 foreach inst [$block getInsts] {

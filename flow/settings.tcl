@@ -104,6 +104,10 @@ set hold_margin 5
 set global_route_hold_margin -0.1
 set route_hold_margin 2
 
+# the ECO sizes its new cells for paths through them to keep this setup slack (ps): the walk
+# loop's sign-off slack in the base (+117.7 ps) less the 48 ps kept for the stop term
+set eco_setup_margin 70
+
 # routing
 set route_adjustment 0.25
 set route_iterations 64

@@ -834,10 +834,10 @@ def main():
                 if behind & cone_nets:
                     break
                 delay = max(0, level.get(term, 0) + invert - level.get(net, 0))
-                candidates.append(((fixed, -delay), net, term, operation, changed, agree))
+                candidates.append(((-delay, fixed), net, term, operation, changed, agree))
         candidates.sort(key=lambda item: (item[0], item[1], item[2], item[3]), reverse=True)
         accepted = None
-        for (fixed, delay), net, term, operation, changed, agree in candidates[:12]:
+        for (delay, fixed), net, term, operation, changed, agree in candidates[:12]:
             # the endpoints that now look right must be so
             saved = insert(net, term, operation, changed)
             edited = apply(routed, plan)
