@@ -376,6 +376,8 @@ def main():
     parser = argparse.ArgumentParser(
         description="Worst paths and port register skew of a sign-off run, in reStructuredText.")
     parser.add_argument("run", nargs="?", default="build/signoff/wpq", help="sign-off run folder")
+    parser.add_argument("--source", default="", help="where the run was made, as a phrase after the folder "
+                        "(for example: of the clean clone of 1a1ebd2)")
     parser.add_argument("--sections", default=",".join(SECTIONS),
                         help=f"comma-separated sections to print (default: {','.join(SECTIONS)})")
     arguments = parser.parse_args()
@@ -395,9 +397,10 @@ def main():
         missing = [key for key in ("top", "version", "verdict") if key not in report]
         if missing:
             raise ReportError(f"{run / 'report.json'} has no {', '.join(missing)}")
-        title = f"Sign-off paths of {report['top']}"
+        title = f"Sign-off paths of {report.get('name', report['top'])}"
+        source = f" {arguments.source}" if arguments.source else ""
         lines = [title, "=" * len(title), "",
-                 f"From the sign-off run in ``{run}`` (sign-off {report['version']}, verdict {report['verdict']}). "
+                 f"From the sign-off run in ``{run}``{source} (sign-off {report['version']}, verdict {report['verdict']}). "
                  "Slack is in ps.", ""]
         if "setup" in wanted:
             lines += setup_section(run, report)
