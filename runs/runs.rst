@@ -67,7 +67,8 @@ edges above the real track capacity.
      - 0
      - 39,012
    * - 6
-     - Poison revision by ECO on run 5 (20 cells added, none moved)
+     - Poison revision by ECO on run 5 (20 cells added, none moved);
+       sign-off's equivalence left two registers undecided
      - routed
      - +97.3 at sign-off
      - 0
@@ -75,6 +76,17 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,014
+   * - 7
+     - Poison revision built like the base, ECO with sizing of its new
+       cells (19 added, none moved); release clone of ``6a096ae``, whole
+       sign-off of both revisions and release runs
+     - routed
+     - +65.8 at sign-off (base +97.9)
+     - 0
+     - +9.3 at sign-off
+     - 0
+     - 0
+     - 39,015
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
