@@ -91,11 +91,12 @@ The project's own checks, base and revision:
 ============================  ==========================  ==========================
 Check                         ``wpq``                     ``wpq_poison``
 ============================  ==========================  ==========================
-Scan shift, 12 chains         PASS                        PASS, 15,093 bits
+Scan shift, 12 chains         PASS, 15,075 bits           PASS, 15,093 bits
 Four-state reset              PASS                        PASS
 Layout targets                every target met, clock     every target met, clock
                               skew 40.9 ps                skew 40.8 ps
-Floorplan and its bad case    PASS                        (the base's floorplan)
+Floorplan check               PASS (placement and         (the base's floorplan)
+                              floorplan targets)
 Supply wiring against the     ..                          PASS (VDD 65,333 and VSS
 base, and its bad case                                    65,535 wires and vias);
                                                           bad case refused
@@ -107,7 +108,8 @@ Release runs
 ------------
 
 With the record committed (``e883699``), the clone was brought to that
-commit, which rebuilt nothing, and the release runs were made one after
+commit; no build input changed, so the build was judged as it stood. The
+release runs were made one after
 the other, each alone on the machine.
 
 ``signoff run signoff/wpq.toml --release -j 6`` (45 minutes)::
