@@ -4,7 +4,7 @@ TOOL_THREADS ?= 8
 FLOW_DIR ?= build/flow
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_SEED ?= 1
 CELL_MODEL_DIR := $(CHECK_DIR)/models
 KIT_VERILOG := $(ASAP7_PLATFORM)/verilog
@@ -13,10 +13,10 @@ ROUTED_NETLIST ?= $(FLOW_DIR)/final.v
 ROUTED_DEF ?= $(FLOW_DIR)/final.def
 FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
 ROUTED_SPEF ?= $(FLOW_DIR)/views/wpq_slow.spef
-GATE_NETLIST ?= build/synth/wpq.v
+GATE_NETLIST ?= $(BUILD_DIR)/synth/wpq.v
 
 SIM_CMD = $(SIM_TOOL) sim -nospecify --threads $(TOOL_THREADS) --seed $(CHECK_SEED)
-TARGETS_CMD = SETTINGS=flow/settings.tcl PLATFORM_DIR=$(ASAP7_PLATFORM) \
+TARGETS_CMD = SETTINGS=flow/settings.tcl CLK_PERIOD=$(CLK_PERIOD) PLATFORM_DIR=$(ASAP7_PLATFORM) \
 	$(OPENROAD_TOOL) -no_splash -exit scripts/check_targets.tcl
 
 .PHONY: check-own check-scan check-four-state check-targets \

@@ -4,10 +4,10 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/wpq.v
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(SYNTH_RTL))
 ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_BASE_DIR ?= build/flow
+ECO_BASE_DIR ?= $(BUILD_DIR)/flow
 ECO_REVISION := poison
 # the base's operator choices, written by its synthesis (tools/synth.mk, read after this file)
-ECO_LIKE := build/synth/choices.txt
+ECO_LIKE := $(BUILD_DIR)/synth/choices.txt
 
 ECO_ENV = PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(ECO_FLOW_DIR) THREADS=$(TOOL_THREADS) SDC=$(SDC) \
 	BASE_ODB=$(ECO_BASE_DIR)/6_final.odb ECO_PATCH=$(ECO_FLOW_DIR)/patch.tcl
@@ -24,14 +24,14 @@ eco-route: $(ECO_FLOW_DIR)/eco_route.odb
 # synthesis of the patched copy, with the base's script and options, and built like the base
 # by its operator choices, so that the logic the patch leaves keeps the base's form
 $(ECO_SYNTH_DIR)/inputs.sha256: synth-sum $(ECO_DIR)/sources.sha256 $(ECO_LIKE)
-	$(call synth_stamp,sha256sum $(ECO_RTL) constraints/wpq.sdc tools/synth.tcl $(ECO_LIKE); \
+	$(call synth_stamp,sha256sum $(ECO_RTL) $(SDC) tools/synth.tcl $(ECO_LIKE); \
 		echo MIRROR_DEPTH=$(MIRROR_DEPTH); $(SYNTH_TOOL) --version)
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	sed 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_DIR)/rtl/files.f > $(ECO_SYNTH_DIR)/files.f
 	$(SYNTH_TOOL) tools/synth.tcl out_dir=$(ECO_SYNTH_DIR) file_list=$(ECO_SYNTH_DIR)/files.f \
-		mirror_depth=$(MIRROR_DEPTH) platform=$(ASAP7_PLATFORM) threads=$(TOOL_THREADS) sdc=constraints/wpq.sdc \
+		mirror_depth=$(MIRROR_DEPTH) platform=$(ASAP7_PLATFORM) threads=$(TOOL_THREADS) sdc=$(SDC) \
 		like=$(ECO_LIKE) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/vt_share.txt
 	@grep -h "FLOW-063" $(ECO_SYNTH_DIR)/synth.log

@@ -4,7 +4,7 @@ KLAYOUT_TOOL ?= klayout
 
 PNR_ENV = PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(FLOW_DIR) THREADS=$(TOOL_THREADS) \
 	NETLIST=$(NETLIST) SDC=$(SDC)
-PNR_COMMON := flow/load.tcl flow/settings.tcl
+PNR_COMMON := flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS) $(if $(GRADE),flow/pin_plan.tcl)
 OPENROAD_CMD = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(ASAP7_PLATFORM) $(OPENROAD_TOOL) -no_splash -exit
 
 # a stamp is rewritten only when the content it sums changes, so dates alone rebuild nothing

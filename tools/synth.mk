@@ -4,7 +4,7 @@ TOOL_THREADS ?= 8
 MIRROR_DEPTH ?= 2
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wpq.v
 SYNTH_RTL := $(shell grep -v '^\s*\(#\|$$\)' rtl/files.f 2>/dev/null)
 SYNTH_LIB_DIR := $(ASAP7_PLATFORM)/lib/NLDM
@@ -12,7 +12,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 SRAM_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram7_256x32.lib
 
 SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl out_dir=$(SYNTH_DIR) file_list=rtl/files.f \
-	mirror_depth=$(MIRROR_DEPTH) platform=$(ASAP7_PLATFORM) threads=$(TOOL_THREADS) sdc=constraints/wpq.sdc
+	mirror_depth=$(MIRROR_DEPTH) platform=$(ASAP7_PLATFORM) threads=$(TOOL_THREADS) sdc=$(SDC)
 
 # equivalence of any netlist with the rtl, by default the synthesized one
 EQ_NETLIST ?= $(SYNTH_NETLIST)
@@ -41,8 +41,8 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: synth-sum
-	$(call synth_stamp,sha256sum rtl/files.f $(SYNTH_RTL) constraints/wpq.sdc tools/synth.tcl; \
+$(SYNTH_DIR)/inputs.sha256: synth-sum $(SDC)
+	$(call synth_stamp,sha256sum rtl/files.f $(SYNTH_RTL) $(SDC) tools/synth.tcl; \
 		echo MIRROR_DEPTH=$(MIRROR_DEPTH); $(SYNTH_TOOL) --version)
 
 # the choices of the base's build guide the synthesis of a revision (tools/eco.mk)

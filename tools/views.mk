@@ -1,7 +1,7 @@
 VIEW_DIR = $(FLOW_DIR)/views
 VIEW_CORNERS := slow fast
 VIEW_FILES = wpq.gds wpq.lef wpq.v $(foreach corner,$(VIEW_CORNERS),wpq_$(corner).lib wpq_$(corner).spef wpq_$(corner).sdc)
-VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/load.tcl flow/settings.tcl \
+VIEW_INPUTS = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS) \
 	constraints/func.sdc $(SDC)
 
 # the flow's own folder brings its stages up to date first, while a database copied or
