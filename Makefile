@@ -4,12 +4,25 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
-NETLIST ?= build/synth/wpq.v
-SDC ?= constraints/wpq.sdc
-FLOW_DIR ?= build/flow
+# a speed grade other than the 900 MHz one builds into a folder of its own, with the core
+# period of constraints/grade_GRADE.sdc and the layout settings of flow/grade_GRADE.tcl
+GRADES := 900mhz 1ghz
+GRADE ?=
+BUILD_DIR := build$(if $(GRADE),/$(GRADE))
+LEVEL := wpq$(if $(GRADE),_$(GRADE))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+CLK_PERIOD := $(if $(GRADE),$(shell sed -n 's/^set core_period //p' constraints/grade_$(GRADE).sdc),1111)
+export GRADE_SETTINGS
 
-.PHONY: all ci floorplan pdn place cts route finish views picture pictures poison-sources FORCE check-floorplan \
-	check-floorplan-bad cell-classes signoff signoff-base signoff-poison check-own-poison model clean
+NETLIST ?= $(BUILD_DIR)/synth/wpq.v
+SDC ?= $(if $(GRADE),$(BUILD_DIR)/wpq.sdc,constraints/wpq.sdc)
+FLOW_DIR ?= $(BUILD_DIR)/flow
+POISON_DIR ?= $(BUILD_DIR)/eco/poison
+
+.PHONY: all ci floorplan pdn place cts route finish views level-views poison-views picture pictures \
+	poison-sources FORCE check-floorplan check-floorplan-bad cell-classes signoff signoff-levels \
+	signoff-base signoff-poison check-own-poison model clean $(addprefix views-,$(GRADES)) \
+	$(addprefix signoff-,$(GRADES))
 
 all: views
 
@@ -28,7 +41,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
-views: $(FLOW_DIR)/views/done
+level-views: $(FLOW_DIR)/views/done
 picture: $(FLOW_DIR)/layout.png
 pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/layout.png
 
@@ -39,8 +52,15 @@ $(FLOW_DIR)/floorplan.png: $(PICTURE_DEF) flow/picture_floorplan.py
 		$(KLAYOUT_TOOL) -zz -r flow/picture_floorplan.py > $(FLOW_DIR)/picture_floorplan.log 2>&1 || \
 		{ rm -f $@; tail -20 $(FLOW_DIR)/picture_floorplan.log; exit 1; }
 
+# the grade's constraints, its period ahead of the common file
+ifneq ($(GRADE),)
+$(SDC): FORCE
+	@mkdir -p $(@D)
+	@cat constraints/grade_$(GRADE).sdc constraints/wpq.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endif
+
 # poison revision: the frozen sources with the revision's patches applied to a copy
-POISON_DIR ?= build/eco/poison
 POISON_PATCHES := $(wildcard eco/poison/*.patch)
 
 poison-sources: $(POISON_DIR)/sources.sha256
@@ -55,14 +75,40 @@ $(POISON_DIR)/sources.sha256: FORCE
 
 FORCE:
 
-# the whole sign-off of both revisions and the project's own checks on each, which all
-# run even when one fails; SIGNOFF_ARGS takes --record or --release
+# views of both revisions of every grade, or of one grade (views-1ghz)
+grade_make = $(MAKE) GRADE=$(filter-out 900mhz,$(1))
+
+views:
+	$(foreach grade,$(GRADES),$(call grade_make,$(grade)) level-views poison-views &&) true
+
+$(addprefix views-,$(GRADES)): views-%:
+	$(call grade_make,$*) level-views poison-views
+
+poison-views: level-views poison-sources
+	$(MAKE) eco
+	$(MAKE) level-views FLOW_DIR=$(POISON_DIR)/flow
+
+# the whole sign-off of both revisions of every grade, or of one grade (signoff-1ghz), and
+# the project's own checks on each level, which all run even when one fails; SIGNOFF_ARGS
+# takes --record or --release
 SIGNOFF_ARGS ?=
 
-signoff: signoff-base signoff-poison
+signoff:
+	status=0; $(foreach grade,$(GRADES),$(MAKE) signoff-$(grade) || status=1;) exit $$status
 
-signoff-base: views check-floorplan
-	signoff run signoff/wpq.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own || status=1; exit $$status
+# a faster grade is a drop-in for the 900 MHz block, and its sign-off compares the two layouts
+signoff-900mhz:
+	$(call grade_make,900mhz) signoff-levels
+
+signoff-1ghz:
+	$(call grade_make,900mhz) level-views
+	$(call grade_make,1ghz) signoff-levels
+
+signoff-levels:
+	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-poison || status=1; exit $$status
+
+signoff-base: level-views check-floorplan
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own || status=1; exit $$status
 
 # the own checks on the revision's netlists and layout, the floorplan taken from the base
 check-own-poison:
@@ -73,13 +119,11 @@ check-own-poison:
 	$(MAKE) check-supply-wiring check-supply-wiring-bad
 	$(MAKE) equivalence-poison
 
-signoff-poison: views poison-sources
-	$(MAKE) eco
-	$(MAKE) views FLOW_DIR=$(POISON_DIR)/flow
-	signoff run signoff/wpq_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
+signoff-poison: poison-views
+	signoff run signoff/$(LEVEL)_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
 
 clean:
-	rm -rf build/synth $(FLOW_DIR) build/signoff
+	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(LEVEL)_poison
 
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/3_place.def
 	@$(call floorplan_check,$(FLOW_DIR)/1_floorplan.def,utilization,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_1.log)

@@ -2,8 +2,9 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# walk loop, reported as a group of its own so that its worst path is listed
-# beside the worst of the whole clock; it changes no slack
+# walk loop, from the metadata macros' read data and from the probe pointer to their
+# addresses, reported as a group of its own so that its worst path is listed beside the
+# worst of the whole clock; it changes no slack
 group_path -name walk_loop \
-    -from [get_pins {u_bank*.u_meta.u_macro/clk}] \
+    -from [concat [get_pins {u_bank*.u_meta.u_macro/clk}] [get_cells {u_walk.probe_ptr*}]] \
     -to [get_pins {u_bank*.u_meta.u_macro/addr_in*}]

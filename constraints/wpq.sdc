@@ -1,6 +1,10 @@
 # clocks
+# a speed grade sets its core period first, and the shift mode its tester clocks
+if {![info exists core_period]} {
+    set core_period 1111
+}
 if {![info exists clk_period]} {
-    set clk_period 1111
+    set clk_period $core_period
     set reg_clk_period 20000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -45,8 +49,9 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]
 
-# shift mode stretches every budget with its clock
-set core_stretch [expr {$clk_period / 1111.0}]
+# the port delays are those of the links outside, the same in every grade, and only the
+# shift mode stretches them with its clock
+set core_stretch [expr {$clk_period / double($core_period)}]
 set register_stretch [expr {$reg_clk_period / 20000.0}]
 
 # host links
@@ -79,13 +84,14 @@ set_output_delay {*}$core_side -min 0 $test_outputs
 # asynchronous inputs
 # each of these pins enters through a two-flop synchronizer of its own domain, so the pin
 # has no clock and only the wire to the first stage is bounded, to one core period
-set_max_delay -ignore_clock_latency 1111 -from $asynchronous_inputs
+set_max_delay -ignore_clock_latency $core_period -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # register crossing
 # the request is synchronized and the payload held stable until the request has passed the
-# synchronizer, so every path between the clocks is bounded to one core period instead of timed
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
+# synchronizer, at least two core cycles, so every path between the clocks is bounded to one
+# core period of the grade instead of timed
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

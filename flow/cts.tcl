@@ -13,6 +13,7 @@ repair_clock_nets
 # timing behind the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+reserve_loop_slack
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -187,7 +187,30 @@ set south_width [expr {max($south_span, [llength $south_ports] * $pin_step * 1.2
 set middle [expr {$die_ux / 2.0}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$middle - $south_width / 2}] \
   [expr {$middle + $south_width / 2}]] -pin_names $south_ports
-place_pins -hor_layers $side_layers -ver_layers $south_layers
+
+# a drop-in grade takes the pin shapes of the 900 MHz floorplan as they stand
+if {[info exists pin_plan_file]} {
+  source $pin_plan_file
+  if {$pin_plan_units != $dbu} {
+    error "floorplan: the pin plan is in $pin_plan_units units a micron, the block in $dbu"
+  }
+  foreach {name layer_name x1 y1 x2 y2} $pin_plan {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the pin plan names $name, which the netlist does not have"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "floorplan: port [$bterm getName] is not in the pin plan"
+    }
+  }
+} else {
+  place_pins -hor_layers $side_layers -ver_layers $south_layers
+}
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
@@ -66,6 +69,16 @@ proc repair_hold {margin} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $hold_cells
+}
+
+# the repairs keep setup slack in reserve at the metadata macros, for logic that a revision
+# adds to the walk loop; a pin's uncertainty takes the place of its clock's
+proc reserve_loop_slack {} {
+  global loop_reserve setup_uncertainty
+  if {$loop_reserve > 0} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $loop_reserve}] \
+      [get_pins {u_bank*.u_meta.u_macro/clk}]
+  }
 }
 
 proc save_stage {name} {

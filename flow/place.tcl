@@ -22,6 +22,43 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_dont_touch [get_cells $port_buffers]
 
+# port buffers of the core clock's links held beside their pins, so that the placer puts the
+# logic behind them and the long wire to the logic is driven by the buffer rather than from outside
+set held_buffers {}
+foreach name $port_buffers {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+      set bterm [lindex [$net getBTerms] 0]
+      foreach pattern $port_buffers_at_pins {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend held_buffers [list $inst $bterm]
+          break
+        }
+      }
+    }
+  }
+}
+if {[llength $held_buffers] > 0} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach pair $held_buffers {
+    lassign $pair inst bterm
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$box xCenter] - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$box yCenter] - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach pair $held_buffers {
+    [lindex $pair 0] setPlacementStatus FIRM
+  }
+}
+
 # rows beside the rsp_poison pin stay half empty for the poison revision; the blockage
 # steers the placer alone, since the checks refuse taps under it
 set poison_pin [lindex [[[ord::get_db_block] findBTerm rsp_poison] getBPins] 0]

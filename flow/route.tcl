@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 load_stage $flow_dir/4_cts.odb {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+reserve_loop_slack
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # global route, then repair on its wires

@@ -78,6 +78,7 @@ set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.62
 set scan_place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
+set port_buffers_at_pins {}
 
 # spare gates and room for the poison revision
 set spare_groups {walk {u_walk} merge {u_merge} response {u_rsp_if}}
@@ -97,6 +98,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30
 set setup_margin 0
+set setup_uncertainty 30
+set loop_reserve 0
 set hold_margin 5
 
 # hold repair pads every end that meets hold narrowly unless its margin is below zero, so

@@ -5,7 +5,7 @@ set utilization_tolerance 0.01
 set top_signal_layer M7
 set reserved_layer M7
 set reserved_period 3
-set clk_period 1111.0
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? double($::env(CLK_PERIOD)) : 1111.0}]
 set reg_clk_period 20000.0
 set skew_limit [expr {0.05 * $clk_period}]
 

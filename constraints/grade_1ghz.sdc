@@ -1,0 +1,2 @@
+# 1 GHz grade
+set core_period 1000
