@@ -1,7 +1,22 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# one corner a session, or the fast model takes the slow corner's clock to output
+# one corner and one mode a session, or the models mix their delays (the fast model
+# takes the slow corner's clock to output)
 set corner $::env(CORNER)
+set mode $::env(VIEW_MODE)
+switch $mode {
+  func {
+    set view wpq_$corner
+    set mode_name functional
+  }
+  shift {
+    set view wpq_shift_$corner
+    set mode_name shift
+  }
+  default {
+    error "views: no mode $mode, only func and shift"
+  }
+}
 set view_dir $flow_dir/views
 set ::clock_tree_built 1
 read_technology
@@ -16,18 +31,21 @@ set_wire_values
 
 # parasitics
 # the kit has one set of extraction rules, so both corners get the same wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/wpq_$corner.spef
+# the functional session of a corner extracts them, and its shift session reads them back
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/wpq_$corner.spef
+}
 read_spef $view_dir/wpq_$corner.spef
 
 # timing model
-write_timing_model -library_name wpq_$corner -cell_name wpq $view_dir/wpq_$corner.lib
+write_timing_model -library_name $view -cell_name wpq $view_dir/$view.lib
 
 # constraints for the model
 # the port delays count from a register's clock pin inside the block, which the model hides,
 # so each is moved onto the clock port by that pin's arrival at this corner, at the end of
 # its early-to-late window that is worse for the check
-set full_sdc $view_dir/wpq_$corner.full.sdc
+set full_sdc $view_dir/$view.full.sdc
 write_sdc -map_hpins -digits 3 $full_sdc
 set stream [open $full_sdc]
 set text [string map [list "\\\n" " "] [read $stream]]
@@ -74,8 +92,8 @@ foreach line [split $text \n] {
   }
   lappend kept $line
 }
-set stream [open $view_dir/wpq_$corner.sdc w]
-puts $stream "# functional mode at the $corner corner, with delays from the clock edge at the block's clock ports"
+set stream [open $view_dir/$view.sdc w]
+puts $stream "# $mode_name mode at the $corner corner, with delays from the clock edge at the block's clock ports"
 foreach pin_name [lsort [dict keys $arrivals]] {
   lassign [dict get $arrivals $pin_name] early late
   puts $stream [format "# clock arrival at %s: early %.3f, late %.3f" $pin_name $early $late]
@@ -84,7 +102,7 @@ puts $stream [join $kept \n]
 close $stream
 
 # abstract and netlist, once
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef $view_dir/wpq.lef
 
   # the abstract closes all of M7, so its obstruction is drawn anew with the reserved
