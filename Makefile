@@ -156,4 +156,6 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
+	$(call grade_make,1ghz) place check-floorplan
+	signoff run signoff/wpq_1ghz.toml --early build/1ghz/flow/3_place.def --out $(CI_OUT)/early-1ghz
 	@echo "ci: all landing checks passed"

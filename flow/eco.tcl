@@ -23,6 +23,8 @@ set meta_clocks [get_pins u_bank*.u_meta.u_macro/clk]
 set meta_inputs [get_pins -quiet {u_bank*.u_meta.u_macro/addr_in* u_bank*.u_meta.u_macro/ce_in u_bank*.u_meta.u_macro/we_in}]
 report_checks -from $meta_clocks -to $meta_inputs -path_delay max -scenes slow -group_path_count 4 \
   -format full_clock_expanded -fields {fanout} -digits 3 > $report_dir/eco_loop_before.rpt
+report_checks -from [get_cells u_walk.probe_ptr*] -to $meta_inputs -path_delay max -scenes slow -group_path_count 4 \
+  -format full_clock_expanded -fields {fanout} -digits 3 > $report_dir/eco_probe_before.rpt
 
 remove_fillers
 global_route -start_incremental

@@ -12,3 +12,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # clock tree and repair
 # the walk loop keeps 48 ps for the stop term of the poison revision
 set loop_reserve 48
+
+# eco
+# the walk loop's sign-off slack in the 1 GHz base (+116.2 ps) less the 48 ps kept for the stop term
+set eco_setup_margin 68
