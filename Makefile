@@ -27,6 +27,7 @@ POISON_DIR ?= $(BUILD_DIR)/eco/poison
 all: views
 
 include $(wildcard tools/*.mk)
+include scripts/loop_paths.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -191,3 +191,74 @@ three cycles once fault 2 is fixed, and east-west routing, which the
 north-south M7 reservation does not reduce. The standard-cell area was
 raised by about 15% over the first figure, to allow for some 13,700 scan
 flops.
+
+1 GHz grade
+-----------
+
+The plan of the 1 GHz grade (*Specification*, section 1 GHz grade) was
+checked in the same way before its limits were fixed. The faults and the
+runs that cover them are listed below, numbered on from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The loop target counted only the path launched by a metadata
+       macro. The path from ``u_walk.probe_ptr`` through the forwarding
+       select had +108.8 ps in the base and +65.8 ps in the poison
+       revision at 900 MHz, so -2.2 and -45.2 ps at 1.000 ns, and gaining
+       30 ps on the macro path still left the revision at -15 ps.
+     - High
+     - The loop is every path into the metadata macros' address pins,
+       from their read data and from the probe pointer. The base of the
+       grade keeps 48 ps on both start points, the loop's path group holds
+       both, the poison edit is tried on the routed 1 GHz base before it
+       is frozen, and the ECO's repair margin is set for the grade.
+     - Sign-off ``slack`` of ``wpq_1ghz`` and ``wpq_1ghz_poison``, and the
+       loop stage tables of both start points in both revisions (run
+       record of the 1 GHz closure)
+   * - 20
+     - Port budgets scaled to 40% and 50% of the shorter period (400 and
+       500 ps) are looser than the 445 and 555 ps that the protocol layer
+       and the wire across the die leave. The worst port path (``dr_ready``,
+       +97.9 ps at 900 MHz) passes at +41.9 ps against 500 ps and misses by
+       13.1 ps against 555 ps.
+     - High
+     - The grade keeps 445 and 555 ps in functional mode, so every port
+       path loses the whole 111 ps, and the host and DRAM port buffers are
+       held beside their pins.
+     - Sign-off ``sdc`` and ``slack`` of both levels of the grade, and the
+       port buffer distances in the run record of the 1 GHz closure
+   * - 21
+     - Nothing bound the grade's poison configuration to the grade's
+       limits. A copy of the 900 MHz revision's configuration would have
+       passed at 1.111 ns.
+     - High
+     - A limits file of the grade's poison level, which its configuration
+       includes.
+     - Sign-off ``lock`` of ``wpq_1ghz_poison``
+   * - 22
+     - An outline bound by its area alone admits a 240.00 by 303.06 um
+       die, which is no drop-in.
+     - Medium
+     - Goals on die width and height in both limits files of the grade,
+       and a frozen comparison of ports, pins, pin order, outline and the
+       M8 and M9 supply straps with the routed 900 MHz base.
+     - Sign-off ``goals`` and ``frozen`` of ``wpq_1ghz``
+   * - 23
+     - An RTL change for the grade would rebuild the 900 MHz levels with a
+       new tree and new insertion delay under the same cell name, while
+       the 900 MHz release was to stay as it is.
+     - Medium
+     - Release 1.0 stays buildable from its tag. An RTL change gives the
+       900 MHz levels new views, listed in *Integration*, and the walk
+       pipeline's protocol model is updated and run before the new RTL.
+     - The grade closed without an RTL change, and the 900 MHz databases
+       rebuilt by the 1.1 scripts are byte-identical to those of release
+       1.0 (run record of the 1 GHz closure)

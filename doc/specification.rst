@@ -670,6 +670,46 @@ spare gates beside the walk and response logic and keeps room in the rows
 along ``rsp_poison``'s path. The patched netlist is proved equivalent to
 the patched RTL and signed off with the same limits as the base.
 
+1 GHz grade
+-----------
+
+The block is also built as a faster grade with ``clk`` at 1.000 ns, in
+both revisions. The RTL, ``MIRROR_DEPTH``, modes, clock names, port names,
+``reg_clk`` (20 ns) and the shift clock (10 ns) are those of 900 MHz, and
+so are the uncertainty, derates, corners, IR drop limit, layers, reserved
+M7 tracks, SLVT cap, rates and latencies in cycles, and the 300-instance
+bound of the poison ECO. The grade is a drop-in for the 900 MHz block. It
+keeps the outline, the pin shapes and their order, the supply pins and the
+power grid, so the chip's floorplan takes either grade unchanged.
+
+=================================  ====================  ====================
+Item                               900 MHz               1 GHz
+=================================  ====================  ====================
+``clk`` period                     1.111 ns              1.000 ns
+Host link delay, in and out        445 ps                445 ps
+DRAM port delay, in and out        555 ps                555 ps
+Register crossing bound            1.111 ns              1.000 ns
+Shift budgets, host and DRAM       4.005 and 4.995 ns    4.450 and 5.550 ns
+Walk loop reserve                  48 ps                 48 ps
+Host and DRAM port buffers         placed freely         beside their pins
+=================================  ====================  ====================
+
+The port delays are those of the protocol layer and of the wire across
+the die, which do not get faster with the block, so every port path loses
+the whole 111 ps of the shorter period. In shift mode the budgets stretch
+with the tester's clock.
+
+The walk loop is every path into the metadata macros' address pins, from
+their read data and from ``u_walk.probe_ptr`` through the forwarding
+select. The base of the grade keeps the 48 ps reserve for the poison
+revision's stop term on both start points, so the repairs of the layout
+take the metadata macros' clock pins with 48 ps of setup uncertainty more
+than the constraints give. The grade's pins are placed from the 900 MHz
+floorplan's pin plan, and the buffers of the host and DRAM ports are held
+beside their pins, so that the long wire from each port to its logic is
+driven by the block. SLVT cells are free to synthesis and repair within
+the cap of 35% of the cells.
+
 Verification
 ------------
 

@@ -18,7 +18,15 @@ STAGE_OPERANDS = (
     ("next-address select", ("u_walk.waiting", "u_walk.read_", "u_walk.credits", "u_walk.holdback",
                              "u_index.", "u_drain.row", "u_drain.next_read", "u_append.meta_done")),
 )
-STAGES = ("bank select",) + tuple(name for name, _ in STAGE_OPERANDS)
+PROBE_POINTER = re.compile(r"^u_walk\.probe_ptr\[\d+\]")
+
+# the probe pointer's path decodes it into the bank and forwarding selects, up to the first cell
+# that takes a metadata macro's read data
+LAUNCHES = {
+    "macro": ("Macro clock to output", "macro clock", "bank select", STAGE_OPERANDS),
+    "probe": ("Probe pointer clock to output", "probe pointer clock", "select decode",
+              (("bank select", tuple(f"u_bank{bank}.u_meta.u_macro" for bank in range(4))),) + STAGE_OPERANDS),
+}
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "L", "H", "rd_out"}
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG|TIE|fakeram)")
@@ -171,7 +179,7 @@ def loop_endpoints(run):
     return sorted(found)
 
 
-def loop_section(run, stages_wanted):
+def loop_section(run, stages_wanted, loop_report=None):
     slack, end, start = loop_endpoints(run)[0]
     body = [
         "The loop is launched by a metadata macro and captured at the address pins of the four metadata "
@@ -183,7 +191,7 @@ def loop_section(run, stages_wanted):
         body[0] += (" That path enters the loop at the forwarding select, so the worst path from a macro's "
                     "read data may have more slack.")
     if stages_wanted:
-        body += stage_lines(run)
+        body += stage_lines(run, loop_report)
     else:
         body += ["The stages of the loop are left out of this excerpt."]
     return section("Walk loop at SS", body)
@@ -246,7 +254,7 @@ def cone(net, instances, drivers, memo):
     return memo[net]
 
 
-def stage_lines(run):
+def listed_loop_path(run):
     listed = [entry for entry in read_paths(run / "timing/func/SS/setup.rpt")
               if entry["Path Type"] == "max" and META_MACRO.match(entry["start"]) and META_MACRO.match(entry["end"])]
     listed = [entry for entry in listed if entry["rows"] and META_ADDRESS.match(
@@ -255,19 +263,84 @@ def stage_lines(run):
         raise ReportError("timing/func/SS/setup.rpt lists no path from a metadata macro to a metadata macro "
                           "address pin, and the stages need one; sign-off lists five paths for each path group, "
                           "so the loop needs a group of its own")
-    path = worst(listed, 1)[0]
+    return worst(listed, 1)[0]
+
+
+def reported_loop_paths(run, loop_report):
+    found = {}
+    for entry in read_paths(loop_report):
+        rows = [row for row in entry["rows"] if row["launch"]]
+        if entry["Path Type"] != "max" or not rows or not META_ADDRESS.match(rows[-1]["pin"]):
+            raise ReportError(f"{entry['file']}: not a setup path to a metadata macro address pin")
+        kind = "macro" if META_MACRO.match(entry["start"]) else "probe" if PROBE_POINTER.match(entry["start"]) else None
+        if kind is None:
+            raise ReportError(f"{entry['file']}: {entry['start']} is neither a metadata macro nor the probe pointer")
+        if kind in found:
+            raise ReportError(f"{entry['file']}: a second path from the {kind} start")
+        found[kind] = entry
+    missing = [kind for kind in LAUNCHES if kind not in found]
+    if missing:
+        raise ReportError(f"{loop_report}: no path from the {' or the '.join(missing)} start")
+
+    # the report must agree with this run's sta.tsv, within 0.5 ps and the report's rounding of 0.05 ps
+    listed = [slack for slack, _, start in loop_endpoints(run) if META_READ.match(start)]
+    if not listed:
+        raise ReportError(f"{run / 'timing/func/SS/sta.tsv'}: no setup slack from a metadata macro at a metadata "
+                          "macro address pin")
+    if abs(found["macro"]["slack"] - listed[0]) > 0.00055:
+        raise ReportError(f"{loop_report} gives {ps(found['macro']['slack'])} ps from a macro, "
+                          f"timing/func/SS/sta.tsv {ps(listed[0])} ps")
+    return found["macro"], found["probe"]
+
+
+def stage_lines(run, loop_report=None):
+    if loop_report is None:
+        path = listed_loop_path(run)
+        instances, drivers = read_netlist(run / "layout/final.v")
+        start, end, table = stage_table(path, "macro", instances, drivers)
+        return [f"The worst listed loop path runs from ``{start}`` to ``{end}`` "
+                f"(``timing/func/SS/setup.rpt``, group {path['group']}). A stage starts at the first cell whose "
+                "other inputs bring in its own registers (``layout/final.v``).", ""] + table
+
+    macro_path, probe_path = reported_loop_paths(run, loop_report)
+    instances, drivers = read_netlist(run / "layout/final.v")
+    macro_start, macro_end, macro_table = stage_table(macro_path, "macro", instances, drivers)
+    probe_start, probe_end, probe_table = stage_table(probe_path, "probe", instances, drivers)
+    return [
+        "Sign-off lists only five paths of a group, so the worst path from each start point is taken from a "
+        f"separate timing session on the run's layout, parasitics, SS Liberty files and functional constraints "
+        f"(``{loop_report}``). Its worst path from a macro agrees with ``timing/func/SS/sta.tsv`` within 0.5 ps. "
+        "A stage starts at the first cell whose other inputs bring in its own registers (``layout/final.v``).",
+        "",
+        f"The worst path from a macro's read data runs from ``{macro_start}`` to ``{macro_end}`` "
+        f"(group {macro_path['group']}).",
+        "",
+    ] + macro_table + [
+        "",
+        f"The worst path from the probe pointer runs from ``{probe_start}`` to ``{probe_end}`` "
+        f"(group {probe_path['group']}). It starts at the register's clock to output instead of the macro's, "
+        "and a select decode comes ahead of the bank select. The decode holds the cells that turn the pointer "
+        "into the bank and forwarding selects, up to the first cell that takes a metadata macro's read data. "
+        "From there the stages are split as on the macro path.",
+        "",
+    ] + probe_table
+
+
+def stage_table(path, kind, instances, drivers):
+    launch_name, clock_name, first_stage, operands = LAUNCHES[kind]
+    stages = (first_stage,) + tuple(name for name, _ in operands)
     rows = [row for row in path["rows"] if row["launch"]]
-    launch = [index for index, row in enumerate(rows) if META_READ.match(row["pin"])]
+    launch = [index for index, row in enumerate(rows) if row["pin"].rpartition("/")[0] == path["start"]
+              and row["pin"].rpartition("/")[2].split("[")[0] in OUTPUT_PINS]
     if not launch or rows[launch[0] - 1]["pin"].split("/")[0] != rows[launch[0]]["pin"].split("/")[0]:
-        raise ReportError(f"{path['file']}: the loop path has no macro clock pin ahead of its read data pin")
+        raise ReportError(f"{path['file']}: the loop path has no clock pin ahead of the output of {path['start']}")
     clock_row = rows[launch[0] - 1]
     read_row = rows[launch[0]]
 
-    instances, drivers = read_netlist(run / "layout/final.v")
     memo = {}
     stage = 0
-    totals = {name: 0.0 for name in STAGES}
-    cells = {name: [] for name in STAGES}
+    totals = {name: 0.0 for name in stages}
+    cells = {name: [] for name in stages}
     wire = 0.0
     input_pins = any(not row["driver"] for row in rows[launch[0] + 1:-1])
     previous_net = None
@@ -283,17 +356,17 @@ def stage_lines(run):
             if input_pins:
                 wire += row["delay"]
             else:
-                totals[STAGES[stage]] += row["delay"]
+                totals[stages[stage]] += row["delay"]
             continue
         side = set()
         for other, net in pins.items():
             if other.split("[")[0] not in OUTPUT_PINS and net != previous_net:
                 side |= cone(net, instances, drivers, memo)
-        for number, (_, operands) in enumerate(STAGE_OPERANDS, start=1):
-            if number > stage and any(group.startswith(operands) for group in side):
+        for number, (_, names) in enumerate(operands, start=1):
+            if number > stage and any(group.startswith(names) for group in side):
                 stage = number
-        totals[STAGES[stage]] += row["delay"]
-        cells[STAGES[stage]].append(re.sub(r"_ASAP7_75t", "", master))
+        totals[stages[stage]] += row["delay"]
+        cells[stages[stage]].append(re.sub(r"_ASAP7_75t", "", master))
         previous_net = pins.get(pin)
         if previous_net is None:
             raise ReportError(f"{path['file']}: {instance} has no pin {pin} in layout/final.v")
@@ -301,22 +374,18 @@ def stage_lines(run):
     arrival = path["values"]["data arrival time"]
     required = path["values"]["data required time"]
     lines = [
-        f"The worst listed loop path runs from ``{read_row['pin']}`` to ``{rows[-1]['pin']}`` "
-        f"(``timing/func/SS/setup.rpt``, group {path['group']}). A stage starts at the first cell whose other "
-        "inputs bring in its own registers (``layout/final.v``).",
-        "",
         ".. list-table::",
         "   :header-rows: 1",
         "",
         "   * - Stage",
         "     - Cells",
         "     - Delay (ps)",
-        "   * - Macro clock to output",
+        f"   * - {launch_name}",
         f"     - ``{read_row['cell']}``, ``{clock_row['pin'].rpartition('/')[2]}`` to "
         f"``{read_row['pin'].rpartition('/')[2]}``",
         f"     - {read_row['delay'] * 1000.0:.1f}",
     ]
-    for name in STAGES:
+    for name in stages:
         if cells[name]:
             lines += [f"   * - {name.capitalize()}", f"     - {', '.join(cells[name])}",
                       f"     - {totals[name] * 1000.0:.1f}"]
@@ -328,11 +397,11 @@ def stage_lines(run):
         lines += ["   * - Wire", "     - in the stages above, since the listing has no input pins", "     - "]
     lines += [
         "",
-        f"The macro clock arrives at {clock_row['time'] * 1000.0:,.1f} ps and the address at "
+        f"The {clock_name} arrives at {clock_row['time'] * 1000.0:,.1f} ps and the address at "
         f"{arrival * 1000.0:,.1f} ps, against {required * 1000.0:,.1f} ps required, a slack of "
         f"{ps(path['slack'])} ps.",
     ]
-    return lines
+    return read_row["pin"], rows[-1]["pin"], lines
 
 
 # port registers
@@ -380,6 +449,8 @@ def main():
                         "(for example: of the clean clone of 1a1ebd2)")
     parser.add_argument("--sections", default=",".join(SECTIONS),
                         help=f"comma-separated sections to print (default: {','.join(SECTIONS)})")
+    parser.add_argument("--loop-report", type=Path, help="report of the worst loop path from each start point, "
+                        "from scripts/loop_paths.tcl, for the stages section")
     arguments = parser.parse_args()
     run = Path(arguments.run)
     wanted = arguments.sections.split(",")
@@ -388,6 +459,8 @@ def main():
         parser.error(f"unknown section {', '.join(unknown)}; choose from {', '.join(SECTIONS)}")
     if "stages" in wanted and "loop" not in wanted:
         parser.error("stages is part of the loop section")
+    if arguments.loop_report and "stages" not in wanted:
+        parser.error("--loop-report is read only for the stages section")
 
     try:
         try:
@@ -405,7 +478,7 @@ def main():
         if "setup" in wanted:
             lines += setup_section(run, report)
         if "loop" in wanted:
-            lines += loop_section(run, "stages" in wanted)
+            lines += loop_section(run, "stages" in wanted, arguments.loop_report)
         if "hold" in wanted:
             lines += hold_section(run, report)
         if "skew" in wanted:
