@@ -7,7 +7,7 @@ LOOP_LOG = $(basename $(LOOP_REPORT)).log
 
 .PHONY: loop-paths
 loop-paths: $(LOOP_REPORT)
-	@grep -h -E "^(macro|probe pointer) start" $(LOOP_LOG)
+	@grep -h -E "^(macro|probe pointer|any) start" $(LOOP_LOG)
 
 # the report is kept beside the run folder, because sign-off empties that folder when it starts
 $(LOOP_REPORT): scripts/loop_paths.tcl $(LOOP_SDC) $(addprefix $(SIGNOFF_RUN)/,layout/final.odb parasitics/SS.spef \

@@ -76,27 +76,34 @@ foreach kind {macro probe} {
     if {![llength $from] || ![llength $addresses]} { error "no $kind start or no metadata address pin in the layout" }
     set slacks [lmap end [find_timing_paths -path_delay max -from $from -to $addresses] { $end slack }]
     if {![llength $slacks]} { error "no $kind path to a metadata address pin" }
-    dict set slack $kind [expr {min([join $slacks ,]) * 1e9}]
+    dict set slack $kind [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]
 }
 
-# agreement with sign-off
+# agreement with sign-off, on the worst path from any start into the address pins
+set slacks [lmap end [find_timing_paths -path_delay max -to $addresses] { $end slack }]
+if {![llength $slacks]} { error "no path to a metadata address pin" }
+set session_worst [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]
 set signoff_worst ""
+set signoff_start ""
 set channel [open $run/timing/func/SS/sta.tsv]
 while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} continue
     if {![regexp {^u_bank\d\.u_meta\.u_macro/addr_in\[\d+\]$} [lindex $fields 5]]} continue
-    if {![regexp {^u_bank\d\.u_meta\.u_macro/} [lindex $fields 6]]} continue
     set value [lindex $fields 4]
-    if {$signoff_worst eq "" || $value < $signoff_worst} { set signoff_worst $value }
+    if {$signoff_worst eq "" || $value < $signoff_worst} {
+        set signoff_worst $value
+        set signoff_start [lindex $fields 6]
+    }
 }
 close $channel
-if {$signoff_worst eq ""} { error "$run/timing/func/SS/sta.tsv: no setup slack from a metadata macro at a metadata address pin" }
-set difference [expr {([dict get $slack macro] - $signoff_worst) * 1000.0}]
-puts [format "macro start: slack %+.3f ps, sign-off %+.3f ps, %.3f ps apart" \
-          [expr {[dict get $slack macro] * 1000.0}] [expr {$signoff_worst * 1000.0}] [expr {abs($difference)}]]
+if {$signoff_worst eq ""} { error "$run/timing/func/SS/sta.tsv: no setup slack at a metadata address pin" }
+set difference [expr {($session_worst - $signoff_worst) * 1000.0}]
+puts [format "macro start: slack %+.3f ps" [expr {[dict get $slack macro] * 1000.0}]]
 puts [format "probe pointer start: slack %+.3f ps" [expr {[dict get $slack probe] * 1000.0}]]
-if {abs($difference) > 0.5} { error "the macro start is [format %.3f [expr {abs($difference)}]] ps from the sign-off slack, more than 0.5 ps" }
+puts [format "any start: slack %+.3f ps, sign-off %+.3f ps from %s, %.3f ps apart" \
+          [expr {$session_worst * 1000.0}] [expr {$signoff_worst * 1000.0}] $signoff_start [expr {abs($difference)}]]
+if {abs($difference) > 0.5} { error "the worst address path is [format %.3f [expr {abs($difference)}]] ps from the sign-off slack, more than 0.5 ps" }
 
 # report
 set options {-path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 4}

@@ -282,14 +282,20 @@ def reported_loop_paths(run, loop_report):
     if missing:
         raise ReportError(f"{loop_report}: no path from the {' or the '.join(missing)} start")
 
-    # the report must agree with this run's sta.tsv, within 0.5 ps and the report's rounding of 0.05 ps
-    listed = [slack for slack, _, start in loop_endpoints(run) if META_READ.match(start)]
-    if not listed:
-        raise ReportError(f"{run / 'timing/func/SS/sta.tsv'}: no setup slack from a metadata macro at a metadata "
-                          "macro address pin")
-    if abs(found["macro"]["slack"] - listed[0]) > 0.00055:
-        raise ReportError(f"{loop_report} gives {ps(found['macro']['slack'])} ps from a macro, "
-                          f"timing/func/SS/sta.tsv {ps(listed[0])} ps")
+    # the report must agree with this run's sta.tsv, within 0.5 ps and the report's rounding of 0.05 ps; the
+    # table keeps the worst start of each address pin, so a start's worst path may end where another start is
+    # worse, and it can then be no later than that start's worst listed row
+    endpoints = loop_endpoints(run)
+    for kind, pattern in (("macro", META_READ), ("probe", PROBE_POINTER)):
+        listed = [slack for slack, _, start in endpoints if pattern.match(start)]
+        if listed and found[kind]["slack"] > listed[0] + 0.00055:
+            raise ReportError(f"{loop_report} gives {ps(found[kind]['slack'])} ps from the {kind} start, "
+                              f"timing/func/SS/sta.tsv {ps(listed[0])} ps")
+    worst, _, worst_start = endpoints[0]
+    for kind, pattern in (("macro", META_READ), ("probe", PROBE_POINTER)):
+        if pattern.match(worst_start) and abs(found[kind]["slack"] - worst) > 0.00055:
+            raise ReportError(f"{loop_report} gives {ps(found[kind]['slack'])} ps from the {kind} start, "
+                              f"timing/func/SS/sta.tsv {ps(worst)} ps")
     return found["macro"], found["probe"]
 
 
@@ -309,7 +315,7 @@ def stage_lines(run, loop_report=None):
     return [
         "Sign-off lists only five paths of a group, so the worst path from each start point is taken from a "
         f"separate timing session on the run's layout, parasitics, SS Liberty files and functional constraints "
-        f"(``{loop_report}``). Its worst path from a macro agrees with ``timing/func/SS/sta.tsv`` within 0.5 ps. "
+        f"(``{loop_report}``). Its worst path into the address pins agrees with ``timing/func/SS/sta.tsv`` within 0.5 ps. "
         "A stage starts at the first cell whose other inputs bring in its own registers (``layout/final.v``).",
         "",
         f"The worst path from a macro's read data runs from ``{macro_start}`` to ``{macro_end}`` "
