@@ -1,5 +1,5 @@
 include = "signoff/wpq_1ghz.limits.toml"
-design = "design.json"
+design = "design_1ghz.json"
 
 [files]
 synth = "build/1ghz/synth/wpq.v"
@@ -90,7 +90,7 @@ names = ["rsp_poison"]
 reason = "the base revision stores the poison bit and ties the response flag low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 # the outline frozen with the rtl
 [[goal]]

@@ -1,5 +1,5 @@
 include = "signoff/wpq_1ghz_poison.limits.toml"
-design = "design_poison.json"
+design = "design_1ghz_poison.json"
 
 [files]
 synth = "build/1ghz/eco/poison/synth/wpq.v"
@@ -85,7 +85,7 @@ names = ["scan_lockup_core", "scan_lockup_register"]
 reason = "lockup latches where chain 11 passes into and out of the reg_clk flops"
 
 [power]
-workload = "test=workload,poison"
+workload = "test=workload,poison,period_ns=1.0"
 
 # the outline frozen with the rtl
 [[goal]]
