@@ -28,6 +28,7 @@ all: views
 
 include $(wildcard tools/*.mk)
 include scripts/loop_paths.mk
+include tests/formal/formal.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -159,4 +160,5 @@ ci:
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
 	$(call grade_make,1ghz) place check-floorplan
 	signoff run signoff/wpq_1ghz.toml --early build/1ghz/flow/3_place.def --out $(CI_OUT)/early-1ghz
+	$(MAKE) proof-reg-mutant-clocks proof-reg-mutant-clocks-bad proof-reg-mutant-bad proof-crossing-env-bad
 	@echo "ci: all landing checks passed"

@@ -774,14 +774,27 @@ cases share one run, each after a core reset and an empty start.
 
 Mutation analysis leaves one survivor, in ``reg_if``: a write's
 acknowledgement that carries the read data of the access instead of 0.
-The equivalence check shows that the mutant differs from the RTL, from a
-state that the check does not restrict to reachable ones. A simulation
-from reset shows the difference only after a ``reg_rst_n`` pulse of one
-cycle, shorter than the 4-cycle minimum in *Interface*, section Resets:
-the pulse clears a request while a read's acknowledgement is still in the
-crossing, and a write that follows at once completes on it. Pulses of 2
-to 6 cycles showed no difference. This rests on that reasoning and the
-sweep, not on a proof, and the mutant stays listed with that reason.
+A formal miter of the mutated and the unchanged register path (``reg_if``,
+``reg_cdc`` and both reset synchronizers) proves ``reg_ack`` and
+``reg_rdata`` equal at every cycle from the reset state of both domains.
+It assumes resets of at least 4 ``reg_clk`` and 8 ``clk`` cycles
+(*Interface*, section Resets), 2 to 20 ``clk`` edges in each ``reg_clk``
+cycle, and two properties proved separately on the RTL, which are that
+``csr`` returns 0 on a write and that the crossing stays closed during the
+256-cycle initialization (*Interface*, section Starting up). The proof
+(``abc pdr`` in SymbiYosys, ``make proof-reg-mutant-clocks``) takes about
+2 minutes, and with ``reg_rst_n`` pulses of 1 cycle it finds the
+difference in about 20 s.
+
+With both clocks free the mutant differs even after 4-cycle pulses
+(``make proof-reg-mutant``, which fails and is kept as a listed miss). A
+``clk`` that makes no edge for 3 ``reg_clk`` cycles lets the core carry
+out a read that the reset has cleared and acknowledge the following write
+with its data. The 900 MHz grade has 18 ``clk`` edges in a ``reg_clk``
+cycle and the 1 GHz grade 20, the bound of the proof, so a ``reg_clk``
+slower than 20 ns at 1 GHz is not covered. Wider ratios gave no answer
+within 15 minutes. The mutant therefore stays listed, with the clock
+ratio as its reason.
 
 The runs print these figures, which are held to the targets of the
 specification's limits.
