@@ -10,26 +10,31 @@ and test it. Port behaviour and the register map are in *Interface*, and
 the floorplan behind the figures below is in *Specification*, section
 Floorplan.
 
-Revisions
----------
+Grades and revisions
+--------------------
 
-The block ships in two revisions. The poison revision is a functional ECO
-on the routed base (*Specification*, section Poison revision). Both have
-the same outline, pins, clock tree, power grid and free M7 tracks, and the
-views of both name the cell ``wpq``, so either fits the same place in the
-top without a change to the floorplan or to the top's routing.
+The block ships in two speed grades, with ``clk`` at 900 MHz (1.111 ns)
+and at 1 GHz (1.000 ns), each in two revisions. The poison revision is a
+functional ECO on the routed base of its grade (*Specification*, section
+Poison revision). All four have the same outline, pin shapes and order,
+supply pins, power grid and free M7 tracks, and their views all name the
+cell ``wpq``, so any of them fits the same place in the top without a
+change to the floorplan or to the top's routing.
 
-========  ================  ==================================  ===========================
-Revision  Sign-off level    Views                               ``rsp_poison``
-========  ================  ==================================  ===========================
-Base      ``wpq``           ``build/flow/views/``               Tied to 0, no timing arc
-Poison    ``wpq_poison``    ``build/eco/poison/flow/views/``    Registered, timed as a
-                                                                host output
-========  ================  ==================================  ===========================
+=======  ========  ======================  ========================================  ===========================
+Grade    Revision  Sign-off level          Views                                     ``rsp_poison``
+=======  ========  ======================  ========================================  ===========================
+900 MHz  Base      ``wpq``                 ``build/flow/views/``                     Tied to 0, no timing arc
+900 MHz  Poison    ``wpq_poison``          ``build/eco/poison/flow/views/``          Registered, timed as a
+                                                                                     host output
+1 GHz    Base      ``wpq_1ghz``            ``build/1ghz/flow/views/``                Tied to 0, no timing arc
+1 GHz    Poison    ``wpq_1ghz_poison``     ``build/1ghz/eco/poison/flow/views/``     Registered, timed as a
+                                                                                     host output
+=======  ========  ======================  ========================================  ===========================
 
-A revision is chosen by taking all of its views from its own folder. The
-GDS, netlist, parasitics and timing models differ between the revisions,
-so the views of the two cannot be mixed. The only difference at the ports
+A grade and revision is chosen by taking all of its views from its own
+folder. The GDS, netlist, parasitics and timing models differ between the
+levels, so the views of two levels cannot be mixed. The only difference at the ports
 is ``rsp_poison``. In the base revision it is always 0 and its model has
 no arc. In the poison revision it rises with a lookup response that stopped
 at a poisoned entry (*Interface*, section Lookup), and it has the clock to
@@ -38,19 +43,23 @@ output arc and the budget of the other host outputs.
 Clocks
 ------
 
-======================  ===========  ==========================================
-Clock                   Period       Source
-======================  ===========  ==========================================
-``clk``                 1.111 ns     The controller's core clock
-``reg_clk``             20 ns        The register bus clock, asynchronous to
-                                     ``clk``
-Both, in shift mode     10 ns        The tester
-======================  ===========  ==========================================
+======================  =====================  ==========================================
+Clock                   Period                 Source
+======================  =====================  ==========================================
+``clk``                 1.111 ns (900 MHz),    The controller's core clock
+                        1.000 ns (1 GHz)
+``reg_clk``             20 ns                  The register bus clock, asynchronous to
+                                               ``clk``
+Both, in shift mode     10 ns                  The tester
+======================  =====================  ==========================================
 
 The block contains the clock trees of both clock pins. The timing models
 carry the insertion delay as clock tree path arcs, and at zero input slew
-the ``clk`` tree takes 255 to 299 ps at SS and 161 to 192 ps at FF (base
-views). The top therefore balances its registers at the far end of each
+the ``clk`` tree takes 255 to 299 ps at SS and 161 to 192 ps at FF (900
+MHz base views). The 1 GHz grade has its own tree, whose reference
+register takes the clock 249.0 to 293.8 ps after the pin at SS and 159.9
+to 189.0 ps at FF (1 GHz base views), so a top that changes grade must
+take the new insertion delay from the new views. The top therefore balances its registers at the far end of each
 link against the block's port registers rather than against the clock pin.
 No clock is generated or divided inside the block.
 
@@ -109,11 +118,23 @@ Host links, ``hw_ lk_ rsp_``       ``clk``      445 ps           5 fF
 DRAM ports, ``dw_ dr_``            ``clk``      555 ps           10 fF
 Register port, ``reg_``            ``reg_clk``  10 ns            5 fF
 Test ports, functional mode        ``clk``      445 ps           5 fF
-All ports, shift mode              tester       40% of 10 ns     5 fF
 =================================  ===========  ===============  ======
 
-The delay applies to inputs and outputs alike. The block is timed with a
-``BUFx2_ASAP7_75t_L`` driving each input and the loads above on its
+These budgets are the same in both grades, because the protocol layer and
+the wire across the die do not get faster with the block. The delay
+applies to inputs and outputs alike. In shift mode each budget stretches
+with the tester's clock, by 10 ns over the grade's ``clk`` period, and
+the register port's by 10 ns over 20 ns.
+
+=================================  ==========  ==========
+Ports, shift mode                  900 MHz     1 GHz
+=================================  ==========  ==========
+Host links and test ports          4.005 ns    4.450 ns
+DRAM ports                         4.995 ns    5.550 ns
+Register port                      5.000 ns    5.000 ns
+=================================  ==========  ==========
+
+The block is timed with a ``BUFx2_ASAP7_75t_L`` driving each input and the loads above on its
 outputs. Hold is checked with zero minimum delay at all ports.
 ``rst_n``, ``reg_rst_n`` and ``pwr_fail`` have no budget, because each
 enters through a two-flop synchronizer. The wire from each of these pins
@@ -146,9 +167,14 @@ hold misses of up to 22 ps at SS and 7 ps at FF (base views), which the
 delay of a ``BUFx2_ASAP7_75t_L`` covers. The top's driver and wire on each
 input must therefore be at least that slow.
 
-The timing views are of the functional mode. The scan paths are not in
-the models, and in shift mode the top keeps its scan connections within
-the shift budgets above.
+Shift mode has views of its own (``wpq_shift_slow.lib``,
+``wpq_shift_fast.lib`` and their constraint files), written with
+``scan_en`` and ``test_mode`` held at 1. They hold each chain's setup and
+hold arcs from ``scan_in[k]`` against ``clk`` and the clock to output arc
+of ``scan_out[k]``. The kit's scan flops check their data, scan enable and
+scan input whatever ``scan_en`` holds, so the shift models carry the same
+arcs as the functional ones, with the reset pins' setup arcs changed by
+the synchronizer bypass.
 
 M7 reservation
 --------------
@@ -217,9 +243,9 @@ What the integrator provides
 Hand-off views
 --------------
 
-``make views`` builds the views of the routed database in ``FLOW_DIR``
-into its ``views/`` folder. The base is built with the default folder and
-the poison revision with ``FLOW_DIR=build/eco/poison/flow``.
+``make views`` builds the views of all four levels, each into the
+``views/`` folder of its routed database (`Grades and revisions`_), and
+``make views-900mhz`` or ``make views-1ghz`` those of one grade.
 
 ======================================  =====================================
 View                                    Contents
@@ -232,12 +258,16 @@ View                                    Contents
                                         and FF (0.77 V, 0 C)
 ``wpq_slow.sdc``, ``wpq_fast.sdc``      Constraints of functional mode at
                                         each corner, as numbers
+``wpq_shift_slow.lib``,                 Timing models of shift mode
+``wpq_shift_fast.lib``
+``wpq_shift_slow.sdc``,                 Constraints of shift mode at each
+``wpq_shift_fast.sdc``                  corner, as numbers
 ``wpq.v``                               Routed netlist with scan stitched,
                                         without taps and fill
 ``wpq_slow.spef``, ``wpq_fast.spef``    Extracted parasitics
 ======================================  =====================================
 
-Each model is written in a session that holds its corner alone, because
+Each model is written in a session that holds its corner and mode alone, because
 with both corners loaded the fast model would take the slow corner's clock
 to output. The models are written from constraints without the input
 drivers, so the top's drivers are not counted twice. The kit has one set

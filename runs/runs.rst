@@ -87,14 +87,57 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,015
+   * - 8
+     - The routed 900 MHz base timed against the 1 GHz grade's
+       constraints, sign-off slack check alone
+     - routed
+     - -13.1 at sign-off
+     - -35.4 (func SS endpoints)
+     - +9.3 at sign-off
+     - 0
+     - 0
+     - 39,179
+   * - 9
+     - 1 GHz grade, first layout, every port buffer held at its pin
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - failed (GRT-0116)
+     - not run
+     - not recorded
+   * - 10
+     - 1 GHz grade base: host and DRAM port buffers at their pins, loop
+       reserve of 48 ps in the repairs, SLVT free
+     - routed
+     - +17.1 at sign-off
+     - 0
+     - +9.6 at sign-off
+     - 0
+     - 0
+     - 39,531
+   * - 11
+     - 1 GHz poison revision by ECO on run 10 (18 cells added, none
+       moved)
+     - routed
+     - +18.3 at sign-off
+     - 0
+     - +1.4 at sign-off
+     - 0
+     - 0
+     - 39,534
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
+Runs 8 to 11 take their area from the flow's final report (standard cells
+and macros), and their overflow counts global-route edges above the real
+track capacity.
+
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
-`Release build`_, `Closure`_, `Poison ECO`_ and `Release`_ (each in a file
-of its own in this folder).
+`Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_
+and `1 GHz poison ECO`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -103,3 +146,5 @@ of its own in this folder).
 .. _Closure: 05_closure.rst
 .. _Poison ECO: 06_poison_eco.rst
 .. _Release: 07_release.rst
+.. _1 GHz closure: 08_1ghz_closure.rst
+.. _1 GHz poison ECO: 09_1ghz_poison_eco.rst
