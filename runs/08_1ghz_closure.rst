@@ -93,6 +93,16 @@ SLVT share                                 0.04%                6.1%
 Clock skew over flops and SRAMs            41.4 ps              35.7 ps
 =========================================  ===================  ===================
 
+The stage tables of the loop, for both start points, are in
+``runs/08_before_paths.rst`` (the 900 MHz layout at 1.000 ns) and
+``runs/08_paths.rst`` (the 1 GHz base). From the macro's read data to
+the address pin the worst path takes 658.0 ps before and 507.0 ps after,
+and from the probe pointer's clock to output 839.9 and 687.3 ps. On the
+probe-pointer path the select decode ahead of the bank select falls from
+240.2 to 143.1 ps and the coverage stage from 102.3 to 42.0 ps. At 1 GHz
+the worst macro path runs through the coverage logic rather than the tag
+compare, so its two tables split the delay differently.
+
 The worst setup path of the grade is ``dw_ready`` to the enable of
 ``u_dram_arb.u_output_gate`` (+17.1 ps), and the worst hold is +9.6 ps
 between two scan flops of ``u_reg_if``. The slack of the walk loop is

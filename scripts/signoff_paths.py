@@ -479,7 +479,7 @@ def main():
         title = f"Sign-off paths of {report.get('name', report['top'])}"
         source = f" {arguments.source}" if arguments.source else ""
         lines = [title, "=" * len(title), "",
-                 f"From the sign-off run in ``{run}``{source} (sign-off {report['version']}, verdict {report['verdict']}). "
+                 f"Written by ``scripts/signoff_paths.py`` from the sign-off run in ``{run}``{source} (sign-off {report['version']}, verdict {report['verdict']}). "
                  "Slack is in ps.", ""]
         if "setup" in wanted:
             lines += setup_section(run, report)
