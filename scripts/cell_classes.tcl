@@ -124,13 +124,13 @@ proc is_repair_buffer {inst} {
     [family [$inst getMaster]] in {buffer inverter}}]
 }
 
-# the first net of a chain of hold and repair buffers that ends in this net
+# the first net of a chain of hold and repair buffers, or repair inverter pairs, that ends in this net
 proc chain_source {net} {
   set seen {}
   while {$net ne "NULL"} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [dict exists $seen $driver] ||
-        !([is_hold_buffer $driver] || ([is_repair_buffer $driver] && [family [$driver getMaster]] eq "buffer"))} {
+        !([is_hold_buffer $driver] || [is_repair_buffer $driver])} {
       break
     }
     dict set seen $driver 1
