@@ -202,7 +202,9 @@ obstructions. The top's grid must connect to every M9 strap.
 
 The block's static drop is held to 2% of the supply on each rail, with
 every M9 strap taken as an ideal source, and measures 1.04% (7.3 mV) with
-the sustained workload at 141.2 mW (release build). The top's own drop
+the sustained workload at 141.2 mW (900 MHz base, release build) and
+1.12% (7.8 mV) at 150.7 mW (1 GHz base, release build of 1.1). The 1 GHz
+grade's standard cells take 23.8 mW against 20.5 mW at 900 MHz. The top's own drop
 down to the straps adds to the block's, so the chip's drop budget must
 hold the top's share beside the block's 2%.
 
