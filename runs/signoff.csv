@@ -45,6 +45,99 @@ wpq,setup_slack_ns,0.097938
 wpq,synth_cells,49955
 wpq,timed_endpoints,65484
 wpq,wire_length_um,1.14401e+06
+wpq_1ghz,bench_ack_wait_max,7
+wpq_1ghz,bench_append_interval,2.436
+wpq_1ghz,bench_busy_bank_append_interval,3.031
+wpq_1ghz,bench_busy_bank_home_gap,13
+wpq_1ghz,bench_busy_bank_mean_probes,7
+wpq_1ghz,bench_busy_bank_write_gap,9
+wpq_1ghz,bench_cycles,17667
+wpq_1ghz,bench_first_probe_latency,6
+wpq_1ghz,bench_hot_bank_append_interval,3.38
+wpq_1ghz,bench_hot_bank_lookup_interval,3.395
+wpq_1ghz,bench_hot_bank_mean_probes,3.01
+wpq_1ghz,bench_hot_bank_paced_append_interval,3
+wpq_1ghz,bench_hot_bank_paced_lookup_interval,3
+wpq_1ghz,bench_hot_bank_paced_mean_probes,1.26
+wpq_1ghz,bench_hot_bank_paced_write_gap,3
+wpq_1ghz,bench_hot_bank_write_gap,11
+wpq_1ghz,bench_hot_line_append_interval,2.606
+wpq_1ghz,bench_hot_line_full_append_interval,2.541
+wpq_1ghz,bench_hot_line_full_lookup_interval,2.077
+wpq_1ghz,bench_hot_line_lookup_interval,2.107
+wpq_1ghz,bench_hot_line_mean_probes,1.12
+wpq_1ghz,bench_lookup_interval,2.466
+wpq_1ghz,bench_lookup_latency,13
+wpq_1ghz,bench_mean_probes,1.68
+wpq_1ghz,bench_pfail_checkpoint_cycles,237
+wpq_1ghz,bench_stall_append_interval,3
+wpq_1ghz,bench_stall_occupancy_early,6
+wpq_1ghz,bench_stall_occupancy_late,6
+wpq_1ghz,bench_stride_append_interval,2.265
+wpq_1ghz,bench_stride_lookup_interval,2.014
+wpq_1ghz,bench_stride_mean_probes,1.02
+wpq_1ghz,bench_sustained_from_ns,3429
+wpq_1ghz,bench_sustained_to_ns,15429
+wpq_1ghz,cell_area_um2,10571.9
+wpq_1ghz,core_area_um2,71569.1
+wpq_1ghz,die_area_um2,72734.4
+wpq_1ghz,excepted_endpoints,616
+wpq_1ghz,exceptions,10
+wpq_1ghz,hold_slack_ns,0.009567
+wpq_1ghz,max_delays_ns,1
+wpq_1ghz,period_ns,1
+wpq_1ghz,power_mw,150.699
+wpq_1ghz,setup_slack_ns,0.017089
+wpq_1ghz,synth_cells,51253
+wpq_1ghz,timed_endpoints,65484
+wpq_1ghz,wire_length_um,1.16735e+06
+wpq_1ghz_poison,bench_ack_wait_max,7
+wpq_1ghz_poison,bench_append_interval,2.441
+wpq_1ghz_poison,bench_busy_bank_append_interval,3.031
+wpq_1ghz_poison,bench_busy_bank_home_gap,13
+wpq_1ghz_poison,bench_busy_bank_mean_probes,7
+wpq_1ghz_poison,bench_busy_bank_write_gap,9
+wpq_1ghz_poison,bench_cycles,17781
+wpq_1ghz_poison,bench_first_probe_latency,6
+wpq_1ghz_poison,bench_hot_bank_append_interval,3.749
+wpq_1ghz_poison,bench_hot_bank_lookup_interval,3.357
+wpq_1ghz_poison,bench_hot_bank_mean_probes,2.75
+wpq_1ghz_poison,bench_hot_bank_paced_append_interval,3
+wpq_1ghz_poison,bench_hot_bank_paced_lookup_interval,3
+wpq_1ghz_poison,bench_hot_bank_paced_mean_probes,1.24
+wpq_1ghz_poison,bench_hot_bank_paced_write_gap,3
+wpq_1ghz_poison,bench_hot_bank_write_gap,13
+wpq_1ghz_poison,bench_hot_line_append_interval,2.607
+wpq_1ghz_poison,bench_hot_line_full_append_interval,2.553
+wpq_1ghz_poison,bench_hot_line_full_lookup_interval,2.074
+wpq_1ghz_poison,bench_hot_line_lookup_interval,2.117
+wpq_1ghz_poison,bench_hot_line_mean_probes,1.12
+wpq_1ghz_poison,bench_lookup_interval,2.398
+wpq_1ghz_poison,bench_lookup_latency,13
+wpq_1ghz_poison,bench_mean_probes,1.62
+wpq_1ghz_poison,bench_pfail_checkpoint_cycles,244
+wpq_1ghz_poison,bench_stall_append_interval,3
+wpq_1ghz_poison,bench_stall_occupancy_early,6
+wpq_1ghz_poison,bench_stall_occupancy_late,6
+wpq_1ghz_poison,bench_stride_append_interval,2.266
+wpq_1ghz_poison,bench_stride_lookup_interval,2.015
+wpq_1ghz_poison,bench_stride_mean_probes,1.03
+wpq_1ghz_poison,bench_sustained_from_ns,3429
+wpq_1ghz_poison,bench_sustained_to_ns,15429
+wpq_1ghz_poison,cell_area_um2,10575.2
+wpq_1ghz_poison,core_area_um2,71569.1
+wpq_1ghz_poison,die_area_um2,72734.4
+wpq_1ghz_poison,eco_cells,18
+wpq_1ghz_poison,excepted_endpoints,616
+wpq_1ghz_poison,exceptions,10
+wpq_1ghz_poison,hold_slack_ns,0.001434
+wpq_1ghz_poison,max_delays_ns,1
+wpq_1ghz_poison,period_ns,1
+wpq_1ghz_poison,power_mw,150.482
+wpq_1ghz_poison,setup_slack_ns,0.018343
+wpq_1ghz_poison,synth_cells,51089
+wpq_1ghz_poison,timed_endpoints,65510
+wpq_1ghz_poison,wire_length_um,1.16879e+06
 wpq_poison,bench_ack_wait_max,7
 wpq_poison,bench_append_interval,2.429
 wpq_poison,bench_busy_bank_append_interval,2.959
