@@ -126,18 +126,28 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,534
+   * - 12
+     - Release 1.1: clean clone of ``400d899``, whole sign-off of both
+       levels of the 1 GHz grade with ``--record``, then release runs
+     - routed
+     - +17.1 and +18.3 at sign-off
+     - 0
+     - +9.6 and +1.4 at sign-off
+     - 0
+     - 0
+     - 39,531 and 39,534
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
-Runs 8 to 11 take their area from the flow's final report (standard cells
+Runs 8 to 12 take their area from the flow's final report (standard cells
 and macros), and their overflow counts global-route edges above the real
 track capacity.
 
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
-`Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_
-and `1 GHz poison ECO`_ (each in a file of its own in this folder).
+`Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
+`1 GHz poison ECO`_ and `Release 1.1`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -148,3 +158,4 @@ and `1 GHz poison ECO`_ (each in a file of its own in this folder).
 .. _Release: 07_release.rst
 .. _1 GHz closure: 08_1ghz_closure.rst
 .. _1 GHz poison ECO: 09_1ghz_poison_eco.rst
+.. _Release 1.1: 10_release.rst
