@@ -105,3 +105,47 @@ targets (SLVT 6.1%, clock skew 35.7 and 35.6 ps against 50 ps, 1,283 of
 3,848 M7 tracks kept), and on the revision the supply wiring against the
 base with its bad case and the equivalence of the routed netlist with the
 patched RTL (``EQUIVALENT``).
+
+Release runs
+------------
+
+``signoff run signoff/wpq_1ghz.toml --release -j 6`` (69 minutes, with the
+landing checks running beside it for 17 of them)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 43 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 116 s
+    PASS  design       14 of 14 items passed, 118 s
+    PASS  frozen       6 of 6 items passed, 247 s
+    PASS  equiv        6 of 6 items passed, 342 s
+    PASS  coverage     3 of 3 items passed, 407 s
+    PASS  grid         7 of 7 items passed, 608 s
+    PASS  lvs          7 of 7 items passed, 663 s
+    PASS  placement    4 of 4 items passed, 714 s
+    PASS  bench        14 of 14 items passed, 844 s
+    PASS  parasitics   3 of 3 items passed, 1019 s
+    PASS  electrical   13 of 13 items passed, 1019 s
+    PASS  slack        36 of 36 items passed, 1022 s
+    PASS  corners      11 of 11 items passed, 1022 s
+    PASS  gatesim      20 of 20 items passed, 1091 s
+    PASS  power        4 of 4 items passed, 1201 s
+    PASS  rtl          7 of 7 items passed, 1268 s
+    PASS  mutants      2 of 2 items passed, 1771 s
+    PASS  drc          3 of 3 items passed, 1796 s
+    PASS  macros       11 of 11 items passed, 2647 s
+    PASS  ir           2 of 2 items passed, 2742 s
+    PASS  clocks       16 of 16 items passed, 3760 s
+    PASS  exceptions   3 of 3 items passed, 3760 s
+    PASS  constrained  19 of 19 items passed, 3760 s
+    PASS  sdc          21 of 21 items passed, 3762 s
+    PASS  routing      6 of 6 items passed, 4077 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        15 of 15 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       48 of 48 items passed, 0 s
+    SIGNOFF PASS wpq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every recorded figure lies within 2% of ``runs/signoff.csv``.
