@@ -59,6 +59,12 @@ kept, and the worst path into the address pins is now the append's
 stage (``eco_loop_after.rpt`` and ``eco_probe_after.rpt``) include the
 macros' chip and write enables as ends as well and read +97.9 and +66.7 ps.
 
+The stage tables of both start points are in ``runs/09_paths.rst``, against
+those of the base in ``runs/08_paths.rst``. From the macro's read data to
+the address pin the worst path takes 523.9 ps against the base's 507.0 ps,
+and from the probe pointer's clock edge, clock to output included, 784.8
+ps against 760.2 ps.
+
 The worst hold of the revision is +1.4 ps, on the scan input of the new
 register ``u_merge.result_poison``, which the ECO stitched into chain 11
 behind ``u_csr.first_seq[0]``. It meets the check, but with less margin
