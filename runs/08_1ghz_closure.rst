@@ -5,11 +5,11 @@ The 1 GHz grade is built from the frozen RTL (``MIRROR_DEPTH`` 2) and the
 same scripts as the 900 MHz block, with the grade's core period
 (``constraints/grade_1ghz.sdc``) and layout settings
 (``flow/grade_1ghz.tcl``), into ``build/1ghz``. It closed by physical
-design alone, on the first routed run with the settings below, so the RTL
+design alone, on the first run with all the settings below, so the RTL
 and the 900 MHz levels did not change. The figures are from the sign-off
-command's runs named in each table, on builds of commit ``fa90090`` in the
-working tree and in the release clone, which gave byte-identical
-databases.
+command's runs named in each table, on the development build of commit
+``fa90090`` and on the release clone of ``400d899``, whose build inputs
+are the same and whose databases are byte-identical.
 
 Starting point
 --------------
