@@ -148,4 +148,42 @@ landing checks running beside it for 17 of them)::
     PASS  record       48 of 48 items passed, 0 s
     SIGNOFF PASS wpq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every recorded figure lies within 2% of ``runs/signoff.csv``.
+``signoff run signoff/wpq_1ghz_poison.toml --release -j 6`` (43 minutes)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 37 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 106 s
+    PASS  design       14 of 14 items passed, 146 s
+    PASS  frozen       8 of 8 items passed, 206 s
+    PASS  placement    4 of 4 items passed, 284 s
+    PASS  grid         7 of 7 items passed, 381 s
+    PASS  lvs          7 of 7 items passed, 386 s
+    PASS  equiv        6 of 6 items passed, 420 s
+    PASS  parasitics   3 of 3 items passed, 618 s
+    PASS  electrical   13 of 13 items passed, 619 s
+    PASS  slack        36 of 36 items passed, 622 s
+    PASS  corners      11 of 11 items passed, 623 s
+    PASS  bench        15 of 15 items passed, 673 s
+    PASS  coverage     3 of 3 items passed, 837 s
+    PASS  power        4 of 4 items passed, 855 s
+    PASS  gatesim      22 of 22 items passed, 1273 s
+    PASS  rtl          7 of 7 items passed, 1422 s
+    PASS  mutants      2 of 2 items passed, 1987 s
+    PASS  drc          3 of 3 items passed, 2001 s
+    PASS  macros       11 of 11 items passed, 2023 s
+    PASS  ir           2 of 2 items passed, 2214 s
+    PASS  exceptions   3 of 3 items passed, 2222 s
+    PASS  clocks       16 of 16 items passed, 2222 s
+    PASS  constrained  19 of 19 items passed, 2222 s
+    PASS  sdc          21 of 21 items passed, 2224 s
+    PASS  routing      6 of 6 items passed, 2508 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        16 of 16 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       49 of 49 items passed, 0 s
+    SIGNOFF PASS wpq_1ghz_poison: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In both runs every recorded figure lies within 2% of ``runs/signoff.csv``.
