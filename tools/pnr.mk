@@ -23,7 +23,7 @@ endef
 .PHONY: pnr-sum
 
 $(FLOW_DIR)/1_floorplan.sha256: pnr-sum $(NETLIST)
-	$(call pnr_stamp,$(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SDC))
+	$(call pnr_stamp,$(PNR_COMMON) flow/floorplan.tcl flow/pin_order.tcl flow/scan_swap.tcl $(NETLIST) $(SDC))
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.sha256
 	$(call pnr_run,floorplan)
@@ -71,6 +71,16 @@ $(FLOW_DIR)/layout.png: $(PICTURE_DEF) flow/picture.tcl
 FLOORPLAN_CHECK = $(OPENROAD_CMD) scripts/check_floorplan.tcl
 
 define floorplan_check
-	(DEF=$(1) CHECKS="$(2)" SETTINGS=$(3) $(FLOORPLAN_CHECK) > $(4) 2>&1; status=$$?; \
+	(DEF=$(1) CHECKS="$(2)" SETTINGS="$(3)" $(FLOORPLAN_CHECK) > $(4) 2>&1; status=$$?; \
 		grep -E "^(pass|FAIL|check_floorplan)" $(4); exit $$status)
 endef
+
+# global-route use of the horizontal layers across the columns of the placed layout
+USAGE_DIR ?= $(FLOW_DIR)/usage
+
+.PHONY: route-usage
+route-usage: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(USAGE_DIR)
+	$(PNR_ENV) PLACED_ODB=$< USAGE_DIR=$(USAGE_DIR) $(PNR_TOOL) -exit scripts/route_usage.tcl > $(USAGE_DIR)/usage.log 2>&1 || \
+		{ grep -i "error" $(USAGE_DIR)/usage.log | tail -20; exit 1; }
+	@tail -1 $(USAGE_DIR)/usage.log
