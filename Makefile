@@ -5,17 +5,19 @@ ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 # a speed grade other than the 900 MHz one builds into a folder of its own, with the core
-# period of constraints/grade_GRADE.sdc and the layout settings of flow/grade_GRADE.tcl
-GRADES := 900mhz 1ghz
+# period of constraints/grade_GRADE.sdc and the layout settings of flow/grade_GRADE.tcl; the
+# compact derivative keeps the 900 MHz constraints and takes the layout settings of flow/compact.tcl
+GRADES := 900mhz 1ghz compact
 GRADE ?=
 BUILD_DIR := build$(if $(GRADE),/$(GRADE))
 LEVEL := wpq$(if $(GRADE),_$(GRADE))
-GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
-CLK_PERIOD := $(if $(GRADE),$(shell sed -n 's/^set core_period //p' constraints/grade_$(GRADE).sdc),1111)
+GRADE_SETTINGS := $(if $(GRADE),$(firstword $(wildcard flow/grade_$(GRADE).tcl flow/$(GRADE).tcl)))
+GRADE_SDC := $(if $(GRADE),$(wildcard constraints/grade_$(GRADE).sdc))
+CLK_PERIOD := $(if $(GRADE_SDC),$(shell sed -n 's/^set core_period //p' $(GRADE_SDC)),1111)
 export GRADE_SETTINGS
 
 NETLIST ?= $(BUILD_DIR)/synth/wpq.v
-SDC ?= $(if $(GRADE),$(BUILD_DIR)/wpq.sdc,constraints/wpq.sdc)
+SDC ?= $(if $(GRADE_SDC),$(BUILD_DIR)/wpq.sdc,constraints/wpq.sdc)
 FLOW_DIR ?= $(BUILD_DIR)/flow
 POISON_DIR ?= $(BUILD_DIR)/eco/poison
 
@@ -55,7 +57,7 @@ $(FLOW_DIR)/floorplan.png: $(PICTURE_DEF) flow/picture_floorplan.py
 		{ rm -f $@; tail -20 $(FLOW_DIR)/picture_floorplan.log; exit 1; }
 
 # the grade's constraints, its period ahead of the common file
-ifneq ($(GRADE),)
+ifneq ($(GRADE_SDC),)
 $(SDC): FORCE
 	@mkdir -p $(@D)
 	@cat constraints/grade_$(GRADE).sdc constraints/wpq.sdc > $@.new
@@ -106,6 +108,12 @@ signoff-1ghz:
 	$(call grade_make,900mhz) level-views
 	$(call grade_make,1ghz) signoff-levels
 
+# the derivative keeps the ports' edges and order of the 900 MHz block, and its sign-off
+# compares the two layouts
+signoff-compact:
+	$(call grade_make,900mhz) level-views
+	$(call grade_make,compact) signoff-levels
+
 signoff-levels:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-poison || status=1; exit $$status
 
@@ -127,9 +135,12 @@ signoff-poison: poison-views
 clean:
 	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(LEVEL)_poison
 
+LAYOUT_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
+
+check-floorplan: export DERIVATIVE = $(filter compact,$(GRADE))
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/3_place.def
-	@$(call floorplan_check,$(FLOW_DIR)/1_floorplan.def,utilization,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_1.log)
-	@$(call floorplan_check,$(FLOW_DIR)/3_place.def,keepouts pins macros chains layers,flow/settings.tcl,$(FLOW_DIR)/check_floorplan_3.log)
+	@$(call floorplan_check,$(FLOW_DIR)/1_floorplan.def,utilization,$(LAYOUT_SETTINGS),$(FLOW_DIR)/check_floorplan_1.log)
+	@$(call floorplan_check,$(FLOW_DIR)/3_place.def,keepouts pins macros chains layers,$(LAYOUT_SETTINGS),$(FLOW_DIR)/check_floorplan_3.log)
 
 # instances of the routed layout by the step that made them
 cell-classes: $(FLOW_DIR)/final.def

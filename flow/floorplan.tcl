@@ -106,9 +106,17 @@ set macro_height [microns [$wide_master getHeight]]
 # the data pairs' channels stay under the least row width, so they get no rows and serve
 # routing alone, and the width left over widens the metadata channels
 set setback [expr {ceil($tier_setback_min / $site_width) * $site_width}]
-set meta_channel [expr {min($meta_channel_max, ($core_width - 10 * $macro_width - 3 * $data_channel - 2 * $setback) / 2.0)}]
-if {$meta_channel < $meta_channel_min} {
-  error [format "floorplan: the tiers need %.2f um more core width" [expr {2 * ($meta_channel_min - $meta_channel)}]]
+if {[info exists channel_plan] && $channel_plan eq "equal"} {
+  set data_channel [expr {floor(($core_width - 10 * $macro_width - 2 * $setback) / 5.0 / $site_width) * $site_width}]
+  set meta_channel $data_channel
+  if {$data_channel >= $least_row_width} {
+    error [format "floorplan: %.2f um channels would hold rows without taps" $data_channel]
+  }
+} else {
+  set meta_channel [expr {min($meta_channel_max, ($core_width - 10 * $macro_width - 3 * $data_channel - 2 * $setback) / 2.0)}]
+  if {$meta_channel < $meta_channel_min} {
+    error [format "floorplan: the tiers need %.2f um more core width" [expr {2 * ($meta_channel_min - $meta_channel)}]]
+  }
 }
 set channels {}
 foreach pair $north_tier {
@@ -138,9 +146,12 @@ foreach {tier_name tier y} [list north $north_tier $north_y south $south_tier $s
   }
 }
 
-# index macros back to back below the metadata pairs
-set meta_right [lindex [pair_macros {meta} [lindex $north_tier 1 1]] 1]
-set index_x [microns [[$meta_right getBBox] xMax]]
+# index macros back to back below the north tier, by default below the metadata pairs
+if {![info exists index_slot]} {
+  set index_slot 1
+}
+set slot_right [lindex [pair_macros [lindex $north_tier $index_slot 0] [lindex $north_tier $index_slot 1]] 1]
+set index_x [microns [[$slot_right getBBox] xMax]]
 set index_master [$db findMaster fakeram7_256x32]
 set index_width [microns [$index_master getWidth]]
 set index_y [expr {$north_y - $macro_halo_y - $index_gap - [microns [$index_master getHeight]]}]
@@ -208,6 +219,8 @@ if {[info exists pin_plan_file]} {
       error "floorplan: port [$bterm getName] is not in the pin plan"
     }
   }
+} elseif {[info exists pin_order_file]} {
+  source [file join [file dirname [info script]] pin_order.tcl]
 } else {
   place_pins -hor_layers $side_layers -ver_layers $south_layers
 }

@@ -12,6 +12,20 @@ set reserved_layer M7
 set reserved_period 3
 set tolerance 0.1
 
+# the compact derivative: 65% at rtl freeze, every macro's clock and address pins toward the
+# band, and the index pair anywhere below the north tier
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
+switch $derivative {
+  "" {}
+  compact {
+    set target_utilization 0.65
+  }
+  default {
+    puts "FAIL load: no targets for the derivative $derivative"
+    exit 1
+  }
+}
+
 set failures 0
 proc fail {check message} {
   global failures
@@ -24,7 +38,9 @@ proc pass {check message} {
 
 # the settings are read apart, so that their names cannot shadow the targets above
 interp create settings_reader
-settings_reader eval [list source $::env(SETTINGS)]
+foreach settings_file $::env(SETTINGS) {
+  settings_reader eval [list source $settings_file]
+}
 proc setting {name} {
   return [settings_reader eval [list set $name]]
 }
@@ -49,7 +65,11 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# the core as the floorplan drew it, since the database derives it from the rows, which a
+# floorplan without rows in its channels leaves at the band alone
+set margin [expr {round([setting core_margin] * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
 
 proc um {value} {
   global dbu
@@ -246,7 +266,9 @@ if {"macros" in $checks} {
       fail macros "[$inst getName] is flush with neither the north nor the south core edge"
       continue
     }
-    if {[lindex [macro_role $inst] 0] eq "meta" && !$facing_band} {
+    if {$derivative eq "compact" && $facing_band} {
+      fail macros "macro [$inst getName] is [$inst getOrient], its clock and address pins face away from the band"
+    } elseif {$derivative eq "" && [lindex [macro_role $inst] 0] eq "meta" && !$facing_band} {
       fail macros "metadata macro [$inst getName] is [$inst getOrient], its read data pins face away from the band"
     }
   }
@@ -334,7 +356,11 @@ if {"macros" in $checks} {
     set tier_bottom [[lindex $meta_boxes 0] yMin]
     foreach inst $index {
       set box [$inst getBBox]
-      if {[$box xMin] < $meta_west || [$box xMax] > $meta_east || [$box yMax] > $tier_bottom || \
+      if {$derivative eq "compact"} {
+        if {[$box yMax] > $tier_bottom || [um [expr {$tier_bottom - [$box yMax]}]] > 20.0} {
+          fail macros "index macro [$inst getName] is not in the band just below the north tier"
+        }
+      } elseif {[$box xMin] < $meta_west || [$box xMax] > $meta_east || [$box yMax] > $tier_bottom || \
           [um [expr {$tier_bottom - [$box yMax]}]] > 20.0} {
         fail macros "index macro [$inst getName] is not in the band just below the metadata pairs"
       }

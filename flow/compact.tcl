@@ -1,0 +1,29 @@
+# compact derivative of the 900 MHz block, read after settings.tcl
+
+# floorplan
+# 65% of the core as counted at rtl freeze, over 9,098 um2 of cells and 28,792 um2 of macros
+set target_utilization 0.65
+set frozen_core {220.32 264.60}
+
+# five equal pin channels, each under the least row width, so none holds rows
+set channel_plan equal
+
+# every macro turns its clock and address pins to the band, the metadata macros too, so
+# that no macro clock pin stands far from a row
+set orientations {
+  north {meta {R180 MX} data {R180 MX}}
+  south {meta {MY R0} data {MY R0}}
+}
+
+# the index pair hangs below the north tier at the back-to-back edge after this slot
+set index_slot 1
+
+# pins keep the edge and order of the 900 MHz floorplan in new positions
+set pin_order_file [file join [file dirname [info script]] pin_plan.tcl]
+
+# placement
+set port_buffers_at_pins [concat $west_pins $east_pins]
+
+# clock tree and repair
+# the walk loop keeps 48 ps for the stop term of the poison revision
+set loop_reserve 48
