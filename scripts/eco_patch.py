@@ -838,10 +838,19 @@ def main():
         candidates.sort(key=lambda item: (item[0], item[1], item[2], item[3]), reverse=True)
         accepted = None
         for (delay, fixed), net, term, operation, changed, agree in candidates[:12]:
-            # the endpoints that now look right must be so
+            # the endpoints that now look right must be so, and so must those behind the
+            # edit whose patterns did not change
             saved = insert(net, term, operation, changed)
             edited = apply(routed, plan)
             edited_ends = edited.endpoints()
+            checked = set(agree)
+            outputs = [net] + [routed.insts[n][1][p] for n in cone_of(net)
+                               for p in routed.cells[routed.insts[n][0]]["outputs"] if p in routed.insts[n][1]]
+            for other in outputs:
+                for key in endpoint_nets.get(other, ()):
+                    if key in target and key in new_key and changed.get(other, plan.values[other]) == target[key]:
+                        checked.add(key)
+            agree = sorted(checked)
             pairs = [(new_ends[new_key[key]], edited_ends[key]) for key in agree]
             failed = prover.prove(pairs, (new, leaves), (edited, flop_identity))
             if failed is None:
@@ -870,8 +879,26 @@ def main():
               f"{len(routed.loads[net])} loads) fixes {fixed} endpoints, {-delay} levels later")
 
     # what still differs takes the new netlist's cone at its pin
-    for key in sorted(mismatches()):
-        source = plan.realize(new_ends[new_key[key]])
+    def take_new_cone(key):
+        # nets that the copy takes over from the routed netlist are proved first, as above
+        for attempt in range(64):
+            saved = (len(plan.cells), set(plan.reused), plan.count)
+            source = plan.realize(new_ends[new_key[key]])
+            pairs = sorted(item for item in plan.reused.items() if item[0] not in saved[1])
+            failed = prover.prove(pairs, (new, leaves), (apply(routed, plan), flop_identity)) if pairs else None
+            if failed is None:
+                break
+            del plan.cells[saved[0]:]
+            for net in set(plan.reused) - saved[1]:
+                del plan.reused[net]
+            for count in range(saved[2] + 1, plan.count + 1):
+                name = f"eco_net_{count}"
+                plan.by_value[plan.values.pop(name)].remove(name)
+            plan.count = saved[2]
+            banned.add(pairs[failed])
+            print(f"eco_patch: {pairs[failed][1]} only looked like {pairs[failed][0]} and is not used")
+        else:
+            sys.exit(f"eco_patch: no proved copy of the new cone at {key}")
         if key[0] == "port":
             # an output keeps its port buffer, which takes the new cone
             inst = routed.driver_cell(key[1])
@@ -885,26 +912,43 @@ def main():
         current[key] = source
         print(f"eco_patch: {key} takes the new cone")
 
-    # the proof: every endpoint behind an edit against the new netlist
-    edited = apply(routed, plan)
-    edited_ends = edited.endpoints()
-    edited_index = {name: index for index, name in enumerate(edited.order())}
-    touched = [net for net in edited.drivers if net.startswith("eco_net_")]
-    touched += [pins["A"] for net, master, pins, loads in plan.inserts]
-    behind = set(touched)
-    for name in tfo(edited, touched, edited_index):
-        master, pins = edited.insts[name]
-        behind.update(pins[p] for p in edited.cells[master]["outputs"] if p in pins)
-    pairs = []
-    for key, net in new_ends.items():
-        partner = routed_key(key)
-        if partner[0] == "reg" and partner[1] is None:
-            partner = ("reg", flop_names[key[1]])
-        if edited_ends[partner] in behind:
-            pairs.append((net, edited_ends[partner]))
-    failed = prover.prove(pairs, (new, leaves), (edited, flop_identity))
-    if failed is not None:
-        sys.exit(f"eco_patch: the edited netlist differs from the new one at {pairs[failed]}")
+    taken = set()
+    for key in sorted(mismatches()):
+        take_new_cone(key)
+        taken.add(key)
+
+    # the proof: every endpoint behind an edit against the new netlist; one that the patterns
+    # passed but the proof refutes takes the new netlist's cone too, and the proof runs again
+    for attempt in range(32):
+        edited = apply(routed, plan)
+        edited_ends = edited.endpoints()
+        edited_index = {name: index for index, name in enumerate(edited.order())}
+        touched = [net for net in edited.drivers if net.startswith("eco_net_")]
+        touched += [pins["A"] for net, master, pins, loads in plan.inserts]
+        behind = set(touched)
+        for name in tfo(edited, touched, edited_index):
+            master, pins = edited.insts[name]
+            behind.update(pins[p] for p in edited.cells[master]["outputs"] if p in pins)
+        pairs = []
+        pair_keys = []
+        for key, net in new_ends.items():
+            partner = routed_key(key)
+            if partner[0] == "reg" and partner[1] is None:
+                partner = ("reg", flop_names[key[1]])
+            if edited_ends[partner] in behind:
+                pairs.append((net, edited_ends[partner]))
+                pair_keys.append(partner)
+        failed = prover.prove(pairs, (new, leaves), (edited, flop_identity))
+        if failed is None:
+            break
+        key = pair_keys[failed]
+        if key in taken or key not in new_key:
+            sys.exit(f"eco_patch: the edited netlist differs from the new one at {pairs[failed]}")
+        print(f"eco_patch: {key} differs in a case the patterns missed")
+        take_new_cone(key)
+        taken.add(key)
+    else:
+        sys.exit("eco_patch: the edited netlist still differs from the new one after 32 rounds")
     print(f"eco_patch: {len(pairs)} endpoints behind the edits proved equal to the new netlist's, "
           f"in {prover.runs} runs of the combinational check")
 
