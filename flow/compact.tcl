@@ -27,3 +27,11 @@ set port_buffers_at_pins [concat $west_pins $east_pins]
 # clock tree and repair
 # the walk loop keeps 48 ps for the stop term of the poison revision
 set loop_reserve 48
+
+# the data macros' write data pins stand up to 84 um up rowless channels, so the delay cells
+# of the last hold repair can drive long wires; their slew keeps 10% of its limit in hand
+set route_slew_margin 10
+
+# eco
+# the cells that the revision adds are held to the hold margin of the base's repair
+set eco_hold_margin $hold_margin

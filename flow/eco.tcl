@@ -469,6 +469,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hold at the new cells' inputs is held to the margin of the base's repair; the nets into
+# them belong to the base, so each pin that misses it gets delay cells of its own in front
+if {[info exists eco_hold_margin]} {
+  unset_dont_use $hold_cells
+  set hold_inserted 0
+  foreach inst [lrange $added 0 end] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || \
+          [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      foreach cell $hold_cells {
+        set slack [get_property [get_pins $pin_name] slack_min]
+        if {$slack eq "" || $slack >= $eco_hold_margin} {
+          break
+        }
+        set location [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
+          -buffer_name eco_hold -net_name eco_hold_net]
+        lappend added [$block findInst [get_full_name $pad]]
+        incr hold_inserted
+        estimate_parasitics -placement
+      }
+    }
+  }
+  set_dont_use $hold_cells
+  puts "eco: $hold_inserted delay cells ahead of new cells' inputs, for a hold margin of $eco_hold_margin ps"
+}
+
 # only the new cells move
 set held {}
 foreach inst [$block getInsts] {
@@ -537,6 +567,13 @@ foreach stream [list stdout $report] {
   }
 }
 close $report
+set stream [open $report_dir/eco_added.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
 set eco_cell_limit 300
 if {$new_count + $moved > $eco_cell_limit} {
   error "eco: $new_count cells added and $moved moved, over the limit of $eco_cell_limit"

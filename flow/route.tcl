@@ -29,6 +29,11 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $route_hold_margin
+
+# delay cells of the last hold repair can drive a long channel wire near the slew limit
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_slew_margin
+}
 detailed_placement
 global_connect
 global_route -end_incremental
