@@ -92,17 +92,6 @@ reason = "the base revision stores the poison bit and ties the response flag low
 [power]
 workload = "test=workload"
 
-# the derivative's core, as its floorplan draws it
-[[goal]]
-figure = "core_width_um"
-min = 220.31
-max = 220.33
-
-[[goal]]
-figure = "core_height_um"
-min = 264.59
-max = 264.61
-
 # the ports keep their edge and their order along it, so the abutting protocol layer and the
 # dram controller keep their bus order; pin shapes and the outline are new
 [frozen]

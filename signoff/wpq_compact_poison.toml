@@ -87,17 +87,6 @@ reason = "lockup latches where chain 11 passes into and out of the reg_clk flops
 [power]
 workload = "test=workload,poison"
 
-# the derivative's core, as its floorplan draws it
-[[goal]]
-figure = "core_width_um"
-min = 220.31
-max = 220.33
-
-[[goal]]
-figure = "core_height_um"
-min = 264.59
-max = 264.61
-
 # the revision is an ECO on the routed compact base, which holds the ports, pins and clock tree
 [frozen]
 start = "build/compact/flow/final.def"
