@@ -30,6 +30,7 @@ all: views
 
 include $(wildcard tools/*.mk)
 include scripts/loop_paths.mk
+include scripts/macro_clocks.mk
 include tests/formal/formal.mk
 
 ifneq ($(wildcard model/model.mk),)
