@@ -262,3 +262,38 @@ runs that cover them are listed below, numbered on from the table above.
      - The grade closed without an RTL change, and the 900 MHz databases
        rebuilt by the 1.1 scripts are byte-identical to those of release
        1.0 (run record of the 1 GHz closure)
+   * - 24
+     - In the compact outline the channels are 9.4 um wide and hold no
+       rows. With the base's metadata orientation (read data to the band)
+       each metadata clock pin stands 85.7 um from the nearest row. A leaf
+       buffer driving two such pins on M5 sees about 1.65 kohm and 15 fF,
+       about 98 ps of delay and 260 ps of slew against the macro's 227 ps
+       limit, so the metadata clocks arrive 55 to 100 ps late and the
+       loop's uncommon clock path takes about 12 ps of OCV against the
+       10 ps it is allowed.
+     - High
+     - Every macro, the metadata macros included, turns its clock and
+       address pins to the band. The read data then runs up to 84 um up
+       the channel, about 15 ps more on the macro start point, within its
+       74 ps above the 48 ps reserve.
+     - Clock-pin slew and insertion delay of the 22 macros, and the loop
+       stage tables of both start points (run record of the compact
+       derivative), sign-off ``electrical`` and ``slack`` of
+       ``wpq_compact``
+   * - 25
+     - The compact band has no east-west budget. At the index pair's
+       column (42 um of M1 to M4 blocked) it offers 1,047 M4 and 1,233 M6
+       tracks after the straps, 2,280 in all, against up to 2,400 bits of
+       ingress, mirror, response and DRAM read buses (1,800 if ingress and
+       mirror share wires, still above the 1,710 left after the flow's
+       0.25 route adjustment). The base had 3,259 tracks there.
+     - Medium
+     - The column budget is stated in *Specification*, part of the buses
+       runs over the tiers on M6 (about 2,240 tracks less the tiers' own
+       nets), the index pair stands where the fewest buses cross it, and
+       the first global route is judged on that column and the tiers
+       before any detailed route.
+     - Global-route use across the index column and over the tiers at the
+       first placement (run record of the compact derivative), router
+       overflow and DRC, sign-off ``routing`` and ``drc`` of
+       ``wpq_compact``

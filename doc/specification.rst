@@ -710,6 +710,70 @@ beside their pins, so that the long wire from each port to its logic is
 driven by the block. SLVT cells are free to synthesis and repair within
 the cap of 35% of the cells.
 
+Compact derivative
+------------------
+
+The 900 MHz block is also built in a smaller outline for a chip that has
+less room for it, in both revisions. The RTL, ``MIRROR_DEPTH``, modes,
+clocks, ports, constraints, limits and targets are those of 900 MHz. The
+outline is 1.2 tall by 1 wide at 65% starting utilization, counted as at
+RTL freeze over the frozen 9,098 um2 of cells and 28,792 um2 of macros,
+and rounded as the base's floorplan rounds.
+
+=================================  ====================  ====================
+Item                               900 MHz base          Compact derivative
+=================================  ====================  ====================
+Starting utilization               53%                   65%
+Core                               244.08 x 293.22 um    220.32 x 264.60 um
+Die                                246.24 x 295.38 um    222.48 x 266.76 um
+Die area                           72,734 um2            59,349 um2
+Tier setbacks                      3.0 um or more        3.02 um
+Data pin channels                  10.8 um, no rows      9.40 um, no rows
+Metadata pin channels              16 to 20 um, rows     9.40 um, no rows
+Band between the tiers             121 um of rows        92.3 um of rows
+West pins per um of band           10.2                  13.3
+=================================  ====================  ====================
+
+The ports keep their edges and their order along each edge, so the
+protocol layer and the DRAM controller keep their bus order. The pin
+positions are new. Each edge's pins are spread over the band in the order
+that the 900 MHz floorplan gives them, on every second M4 and M6 track
+(1,682 slots for 1,229 west and 1,162 east pins). The south pins keep
+their shapes and are moved by whole M5 tracks to the middle of the new
+edge. The host and DRAM port buffers are held beside their pins.
+
+Ten 16.72 um macros take 167.2 um of the 220.32 um core, which leaves
+53.1 um for two setbacks and five pin channels of 9.40 um. No channel can
+hold rows, because a row under 14 um gets no tap. The metadata macros
+therefore lose their widened channels, and the walk's per-bank compare
+moves into the band below the metadata pair. Every macro, the metadata
+macros included, turns its clock and address pins to the band, so that
+each macro clock pin is about 3 um from the band's rows instead of 86 um.
+A leaf buffer driving two metadata clock pins at the far end of a 9.4 um
+channel would see about 1.65 kohm and 15 fF of M5, about 260 ps of slew
+against the macro's 227 ps limit. The metadata read data then leaves the
+macro 47 to 84 um up the channel, which lengthens the loop's macro start
+by about 15 ps and shortens its address wire.
+
+The east-west buses are the routing budget. The ingress and mirror,
+response and DRAM read buses can put up to 2,400 bits across one column.
+At the index pair's column the band offers about 1,050 M4 and 1,230 M6
+tracks after the M6 straps, because the pair blocks M1 to M4 over 42 of
+its 92 um, and the tiers offer about 2,240 more M6 tracks over the
+macros, less their own nets. The router takes the share of the buses that
+the band cannot hold over the tiers on M6. The index pair stands, as in
+the base, back to back below the edge between the two metadata pairs.
+There the global route puts the fewest nets through the band at the
+pair's column and exceeds the adjusted capacity on the fewest gcell edges
+of the three places tried (``runs/``, compact derivative).
+
+The base of the derivative keeps the 48 ps reserve for the poison
+revision's stop term on both start points of the walk loop, as the 1 GHz
+grade does. The poison ECO is the same script on the routed compact base,
+with its repair margin set from the compact base's loop slack less 48 ps.
+The cells that the ECO adds are held to the hold margin of the base's
+repair, with delay cells ahead of any of their inputs that miss it.
+
 Verification
 ------------
 
