@@ -64,6 +64,46 @@ Port              Dir    Width   Function
 ``scan_out``      out    12      Scan chain outputs
 ================  =====  ======  ==========================================
 
+Register clock
+~~~~~~~~~~~~~~
+
+A register access crosses between ``reg_clk`` and ``clk`` by a four-phase
+handshake, with a two-flop synchronizer for the request in the core and
+one for the acknowledge in the register domain. No phase or frequency
+relation between the clocks is needed beyond the number of ``clk`` rising
+edges in each ``reg_clk`` cycle, which must stay within the bounds below
+in functional mode. A ``clk`` edge that coincides with a ``reg_clk`` edge
+counts in the cycle that this ``reg_clk`` edge ends. At 20 ns and
+1.111 ns a cycle holds 18 or 19 edges.
+
+=======  =====================  ==========================================
+Bound    ``clk`` edges a cycle  Set by
+=======  =====================  ==========================================
+Least    2                      A ``reg_rst_n`` pulse during an access
+Most     127                    ``rst_n`` alone during an access
+=======  =====================  ==========================================
+
+A ``reg_rst_n`` pulse lowers the request at once, whether or not the core
+has seen it, and the register side samples the acknowledge for its next
+request two ``reg_clk`` cycles later. The core can still raise an
+acknowledge for the cut-off access until its synchronizer shows the
+request low, two ``clk`` edges after the fall, and this must happen
+before that sample. Two ``clk`` edges in each ``reg_clk`` cycle place at
+least two edges strictly between those ``reg_clk`` edges. With one edge in
+each cycle, the edges can coincide with the ``reg_clk`` edges, which
+leaves a single one between them, and the next access then completes on
+the acknowledge of the cut-off one.
+
+``rst_n`` applied alone clears the core's acknowledge, which the register
+side may already have sampled. The register side then completes the
+access and lowers its request, and the core must see the request low
+before its 256-cycle initialization ends, or it carries out the access a
+second time. Two ``reg_clk`` cycles after the release of the core reset
+and the two synchronizer edges must therefore fit in the initialization,
+which 2 x 127 + 2 = 256 edges do. With a slower ``reg_clk``, or one that
+stops during such an access, the acknowledge of the second pass completes
+the next access before that access is carried out.
+
 Links
 -----
 

@@ -109,6 +109,60 @@ module startup_closed #(
 
 endmodule
 
+module window_ratio #(
+  parameter int CLOCK_LEAST = 2,
+  parameter int CLOCK_MOST = 127,
+  parameter int INIT_CYCLES = 256,
+  parameter int CLOCK_WINDOW = 255
+) (
+  input logic clk,
+  input logic reg_clk,
+  input logic core_reset
+);
+
+  // init_count of reg_mutant, with the core reset free
+  logic [$clog2(INIT_CYCLES+1)-1:0] init_count = '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      init_count <= '0;
+    end else if (init_count < INIT_CYCLES) begin
+      init_count <= init_count + 1'b1;
+    end
+  end
+
+  logic [7:0] ratio_count;
+  logic [1:0] window_count;
+
+  clock_ratio u_clock_ratio (
+    .fast  (clk),
+    .slow  (reg_clk),
+    .least (8'(CLOCK_LEAST)),
+    .most  (8'(CLOCK_MOST)),
+    .count (ratio_count)
+  );
+
+  clock_window u_clock_window (
+    .slow  (reg_clk),
+    .open  (init_count != 0),
+    .due   (init_count >= CLOCK_WINDOW),
+    .claim (1'b1),
+    .count (window_count)
+  );
+
+  // two_edges is inductive only with these bounds on the clk edges since the window opened,
+  // and pdr does not find them in reasonable time
+  always_comb begin
+    if (init_count != 0 && window_count == 2'd0) begin
+      first_period: assert (init_count <= ratio_count);
+    end
+    if (init_count != 0 && window_count == 2'd1) begin
+      second_period: assert (init_count <= ratio_count + CLOCK_MOST);
+    end
+  end
+
+endmodule
+
 // index memory macro, whose read data the start-up check leaves free
 module fakeram7_256x32 (
   input  logic        clk,

@@ -3,18 +3,22 @@ FORMAL_SBY ?= sby
 FORMAL_TIMEOUT ?= 1000
 FORMAL_MUTANT_EDIT ?= 57s/busy \& done \& ~request_we/busy \& done \& ~1'b0/
 
-# reg_mutant.sby reads the mutated copy from this folder, so it does not follow FORMAL_DIR
-FORMAL_MUTANT := build/formal/mutant
+# reg_mutant.sby takes this folder from the environment that formal_sby sets
+FORMAL_MUTANT := $(FORMAL_DIR)/mutant
 
 FORMAL_RUN := $(abspath $(FORMAL_DIR))
 FORMAL_REG_RESETS := reset pulses of at least 4 reg_clk and 8 clk cycles
 FORMAL_CLOCKS := 2 to 20 clk edges in each reg_clk period
+FORMAL_RELATION := 2 to 127 clk edges in each reg_clk period
+FORMAL_LEAST := at least 2 clk edges in each reg_clk period
+FORMAL_WINDOW := two reg_clk edges before clk edge 255 after a core reset
 FORMAL_OUTPUTS := reg_mutant\.\(ack_equal\|rdata_equal\)
 
 # an included file must not take over the default goal of the including makefile
 FORMAL_GOAL := $(.DEFAULT_GOAL)
 
 .PHONY: proof-reg-mutant proof-reg-mutant-bad proof-reg-mutant-clocks proof-reg-mutant-clocks-bad \
+	proof-reg-mutant-relation proof-reg-mutant-relation-bad proof-clock-window \
 	proof-crossing-env proof-crossing-env-bad formal-mutant
 
 # one task of a job in tests/formal, run in a folder of its own
@@ -22,7 +26,7 @@ define formal_sby
 	@command -v $(FORMAL_SBY) > /dev/null && command -v yosys > /dev/null && command -v yosys-abc > /dev/null \
 		|| { echo "$(3): FAIL, sby, yosys or yosys-abc is not installed"; exit 1; }
 	@mkdir -p $(FORMAL_RUN)
-	@cd tests/formal && TMPDIR=/tmp timeout $(FORMAL_TIMEOUT) $(FORMAL_SBY) -f -d $(FORMAL_RUN)/$(1)_$(2) \
+	@cd tests/formal && TMPDIR=/tmp FORMAL_MUTANT=$(abspath $(FORMAL_MUTANT)) timeout $(FORMAL_TIMEOUT) $(FORMAL_SBY) -f -d $(FORMAL_RUN)/$(1)_$(2) \
 		$(1).sby $(2) > $(FORMAL_RUN)/$(1)_$(2).log 2>&1; \
 		test $$? -ne 124 || echo "TIMEOUT 124 $(FORMAL_TIMEOUT)" > $(FORMAL_RUN)/$(1)_$(2)/status
 endef
@@ -92,5 +96,24 @@ proof-reg-mutant-clocks: proof-crossing-env formal-mutant
 proof-reg-mutant-clocks-bad: formal-mutant
 	$(call formal_sby,reg_mutant,clocks_bad,$@)
 	$(call formal_fail,$@,$(FORMAL_RUN)/reg_mutant_clocks_bad,reg_rst_n pulses of 1 cycle and $(FORMAL_CLOCKS),$(FORMAL_OUTPUTS))
+
+# pdr finds no answer on the miter with an upper bound of 64 or 130 clk edges, so the miter takes the
+# least number and the window after a core reset, and window_ratio proves the window from the ratio
+proof-clock-window:
+	$(call formal_sby,crossing_env,window,$@)
+	$(call formal_pass,$@,$(FORMAL_RUN)/crossing_env_window,$(FORMAL_WINDOW) under $(FORMAL_RELATION))
+
+proof-reg-mutant-relation: proof-crossing-env proof-clock-window formal-mutant
+	$(call formal_sby,reg_mutant,relation,$@)
+	$(call formal_pass,$@ (miter),$(FORMAL_RUN)/reg_mutant_relation,mutant 19 equal to the rtl under $(FORMAL_REG_RESETS) with $(FORMAL_LEAST) and $(FORMAL_WINDOW))
+	@echo "$@: PASS, mutant 19 equal to the rtl under $(FORMAL_REG_RESETS) and $(FORMAL_RELATION)"
+
+proof-reg-mutant-relation-bad: formal-mutant
+	$(call formal_sby,reg_mutant,relation_bad,$@)
+	$(call formal_fail,$@ (least),$(FORMAL_RUN)/reg_mutant_relation_bad,at least 1 clk edge in each reg_clk period and $(FORMAL_WINDOW),$(FORMAL_OUTPUTS))
+	$(call formal_sby,reg_mutant,window_bad,$@)
+	$(call formal_fail,$@ (window),$(FORMAL_RUN)/reg_mutant_window_bad,$(FORMAL_LEAST) and two reg_clk edges before clk edge 256 after a core reset,$(FORMAL_OUTPUTS))
+	$(call formal_sby,crossing_env,window_bad,$@)
+	$(call formal_fail,$@ (ratio),$(FORMAL_RUN)/crossing_env_window_bad,2 to 128 clk edges in each reg_clk period,window_ratio\.u_clock_window\.two_edges)
 
 .DEFAULT_GOAL := $(FORMAL_GOAL)

@@ -3,7 +3,8 @@ module reg_mutant #(
   parameter int CORE_RESET_CYCLES = 8,
   parameter int INIT_CYCLES = 256,
   parameter int CLOCK_LEAST = 0,
-  parameter int CLOCK_MOST = 0
+  parameter int CLOCK_MOST = 0,
+  parameter int CLOCK_WINDOW = 0
 ) (
   input  logic        reg_clk,
   input  logic        clk,
@@ -210,13 +211,31 @@ module reg_mutant #(
     end
   end
 
-  // clk edges in each reg_clk period, free when CLOCK_MOST is 0
+  // clk edges in each reg_clk period, with no upper bound when CLOCK_MOST is 0 and free
+  // when both are 0
   if (CLOCK_MOST > 0) begin : g_periods
     clock_ratio u_clock_ratio (
       .fast  (clk),
       .slow  (reg_clk),
       .least (8'(CLOCK_LEAST)),
       .most  (8'(CLOCK_MOST))
+    );
+  end else if (CLOCK_LEAST > 0) begin : g_least
+    clock_least u_clock_least (
+      .fast  (clk),
+      .slow  (reg_clk),
+      .least (8'(CLOCK_LEAST))
+    );
+  end
+
+  // two reg_clk edges before clk edge CLOCK_WINDOW after a core reset, which window_ratio
+  // proves of the clock ratio
+  if (CLOCK_WINDOW > 0) begin : g_window
+    clock_window u_clock_window (
+      .slow  (reg_clk),
+      .open  (init_count != 0),
+      .due   (init_count >= CLOCK_WINDOW),
+      .claim (1'b0)
     );
   end
 
