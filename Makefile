@@ -22,7 +22,7 @@ FLOW_DIR ?= $(BUILD_DIR)/flow
 POISON_DIR ?= $(BUILD_DIR)/eco/poison
 
 .PHONY: all ci floorplan pdn place cts route finish views level-views poison-views picture pictures \
-	poison-sources FORCE check-floorplan check-floorplan-bad cell-classes signoff signoff-levels \
+	poison-sources FORCE check-floorplan check-floorplan-bad check-floorplan-compact-bad check-targets-compact-bad cell-classes signoff signoff-levels \
 	signoff-base signoff-poison check-own-poison model clean $(addprefix views-,$(GRADES)) \
 	$(addprefix signoff-,$(GRADES))
 
@@ -158,6 +158,26 @@ check-floorplan-bad:
 	@grep -q "FAIL pins: port hw_valid" $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: refused as it should be"
 
+# the derivative's targets must refuse the 900 MHz floorplan, whose utilization is 53%
+check-floorplan-compact-bad: export DERIVATIVE = compact
+check-floorplan-compact-bad: build/flow/1_floorplan.def
+	@mkdir -p $(FLOW_DIR)
+	@if $(call floorplan_check,build/flow/1_floorplan.def,utilization,flow/settings.tcl flow/compact.tcl,$(FLOW_DIR)/check_floorplan_compact_bad.log); then \
+		echo "check-floorplan-compact-bad: the derivative's check passed the 900 MHz floorplan"; exit 1; fi
+	@grep -q "FAIL utilization: .*, target 65%" $(FLOW_DIR)/check_floorplan_compact_bad.log
+	@echo "check-floorplan-compact-bad: refused as it should be"
+
+check-targets: export DERIVATIVE = $(filter compact,$(GRADE))
+
+# the derivative's utilization target must refuse the 900 MHz floorplan
+check-targets-compact-bad: build/flow/1_floorplan.def build/flow/3_place.def
+	@mkdir -p $(FLOW_DIR)
+	@if DERIVATIVE=compact CHECKS=utilization FINAL_DEF=build/flow/3_place.def FLOORPLAN_DEF=build/flow/1_floorplan.def $(TARGETS_CMD) \
+		> $(FLOW_DIR)/check_targets_compact_bad.log 2>&1; then \
+		echo "check-targets-compact-bad: the derivative's target check passed the 900 MHz floorplan"; exit 1; fi
+	@grep -q "^FAIL utilization: .*, target 65%" $(FLOW_DIR)/check_targets_compact_bad.log
+	@echo "check-targets-compact-bad: refused as it should be"
+
 # landing checks: function, the flow through placement, equivalence of the placed
 # netlist, constraints and taps on the placed layout, and the floorplan targets
 CI_OUT ?= build/ci
@@ -172,5 +192,7 @@ ci:
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
 	$(call grade_make,1ghz) place check-floorplan
 	signoff run signoff/wpq_1ghz.toml --early build/1ghz/flow/3_place.def --out $(CI_OUT)/early-1ghz
-	$(MAKE) proof-reg-mutant-clocks proof-reg-mutant-clocks-bad proof-reg-mutant-bad proof-crossing-env-bad
+	$(call grade_make,compact) place check-floorplan check-floorplan-compact-bad check-targets-compact-bad
+	signoff run signoff/wpq_compact.toml --early build/compact/flow/3_place.def --out $(CI_OUT)/early-compact
+	$(MAKE) proof-reg-mutant-relation proof-reg-mutant-bad proof-crossing-env-bad
 	@echo "ci: all landing checks passed"

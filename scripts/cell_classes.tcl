@@ -223,7 +223,8 @@ proc classify {inst} {
   if {[matches_any $name $spare_patterns]} {
     return "spare gates"
   }
-  if {[string match scan_lockup_* $name] && [same_cell $master_name $lockup_cell]} {
+  # the repairs may size a lockup latch up
+  if {[string match scan_lockup_* $name] && [string match "[regsub {x[0-9p]+_.*$} $lockup_cell {}]x*" $master_name]} {
     return "scan lockup latches"
   }
   if {[regexp {^TIE(HI|LO)} $master_name]} {

@@ -9,6 +9,15 @@ set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? double($::env(CLK_PERIOD
 set reg_clk_period 20000.0
 set skew_limit [expr {0.05 * $clk_period}]
 
+# the compact derivative starts at 65%
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  if {$::env(DERIVATIVE) ne "compact"} {
+    puts "FAIL load: no targets for the derivative $::env(DERIVATIVE)"
+    exit 1
+  }
+  set target_utilization 0.65
+}
+
 set failures 0
 proc fail {check message} {
   global failures
@@ -79,7 +88,8 @@ if {"slvt" in $checks} {
   }
 }
 
-# utilization at the floorplan, standard cells and macros over the rows' extent
+# utilization at the floorplan, standard cells and macros over the core, which is the die
+# less the core margin, since rowless channels can leave the rows' extent at the band alone
 if {"utilization" in $checks} {
   set floorplan_def $::env(FLOORPLAN_DEF)
   if {[catch {open $floorplan_def} stream]} {
@@ -90,17 +100,10 @@ if {"utilization" in $checks} {
     set unknown {}
     set row_box {}
     set in_components 0
+    set margin [expr {round([setting core_margin] * $dbu)}]
     while {[gets $stream line] >= 0} {
-      if {[regexp {^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)} $line -> site_name x y columns rows step_x step_y]} {
-        set site [[lindex [$db getLibs] 0] findSite $site_name]
-        set x_max [expr {$x + ($columns - 1) * $step_x + [$site getWidth]}]
-        set y_max [expr {$y + ($rows - 1) * $step_y + [$site getHeight]}]
-        if {$row_box eq ""} {
-          set row_box [list $x $y $x_max $y_max]
-        } else {
-          lassign $row_box lx ly ux uy
-          set row_box [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] [expr {max($ux, $x_max)}] [expr {max($uy, $y_max)}]]
-        }
+      if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> lx ly ux uy]} {
+        set row_box [list [expr {$lx + $margin}] [expr {$ly + $margin}] [expr {$ux - $margin}] [expr {$uy - $margin}]]
       } elseif {[regexp {^COMPONENTS } $line]} {
         set in_components 1
       } elseif {[regexp {^END COMPONENTS} $line]} {
@@ -122,7 +125,7 @@ if {"utilization" in $checks} {
     if {[llength $unknown] > 0} {
       fail utilization "[llength $unknown] components of $floorplan_def have no cell view, such as [lindex $unknown 0]"
     } elseif {$components == 0 || $row_box eq ""} {
-      fail utilization "no components or rows in $floorplan_def"
+      fail utilization "no components or die area in $floorplan_def"
     } else {
       lassign $row_box lx ly ux uy
       set core_area [expr {double($ux - $lx) * ($uy - $ly) / $dbu / $dbu}]
