@@ -33,5 +33,9 @@ set loop_reserve 48
 set route_slew_margin 10
 
 # eco
+# the walk loop's sign-off slack in the compact base (+153.7 ps from the probe pointer, the
+# lower of its two starts) less the 48 ps kept for the stop term
+set eco_setup_margin 105
+
 # the cells that the revision adds are held to the hold margin of the base's repair
 set eco_hold_margin $hold_margin
