@@ -138,6 +138,52 @@ wpq_1ghz_poison,setup_slack_ns,0.018343
 wpq_1ghz_poison,synth_cells,51089
 wpq_1ghz_poison,timed_endpoints,65510
 wpq_1ghz_poison,wire_length_um,1.16879e+06
+wpq_compact,bench_ack_wait_max,7
+wpq_compact,bench_append_interval,2.416
+wpq_compact,bench_busy_bank_append_interval,3.041
+wpq_compact,bench_busy_bank_home_gap,12
+wpq_compact,bench_busy_bank_mean_probes,7
+wpq_compact,bench_busy_bank_write_gap,10
+wpq_compact,bench_cycles,17987
+wpq_compact,bench_first_probe_latency,6
+wpq_compact,bench_hot_bank_append_interval,3.694
+wpq_compact,bench_hot_bank_lookup_interval,3.746
+wpq_compact,bench_hot_bank_mean_probes,3.02
+wpq_compact,bench_hot_bank_paced_append_interval,3
+wpq_compact,bench_hot_bank_paced_lookup_interval,3
+wpq_compact,bench_hot_bank_paced_mean_probes,1.49
+wpq_compact,bench_hot_bank_paced_write_gap,3
+wpq_compact,bench_hot_bank_write_gap,10
+wpq_compact,bench_hot_line_append_interval,2.611
+wpq_compact,bench_hot_line_full_append_interval,2.546
+wpq_compact,bench_hot_line_full_lookup_interval,2.079
+wpq_compact,bench_hot_line_lookup_interval,2.111
+wpq_compact,bench_hot_line_mean_probes,1.11
+wpq_compact,bench_lookup_interval,2.438
+wpq_compact,bench_lookup_latency,13
+wpq_compact,bench_mean_probes,1.69
+wpq_compact,bench_pfail_checkpoint_cycles,230
+wpq_compact,bench_stall_append_interval,3
+wpq_compact,bench_stall_occupancy_early,6
+wpq_compact,bench_stall_occupancy_late,6
+wpq_compact,bench_stride_append_interval,2.263
+wpq_compact,bench_stride_lookup_interval,2.013
+wpq_compact,bench_stride_mean_probes,1.02
+wpq_compact,bench_sustained_from_ns,3741
+wpq_compact,bench_sustained_to_ns,17073
+wpq_compact,cell_area_um2,10162.1
+wpq_compact,core_area_um2,20225.4
+wpq_compact,die_area_um2,59348.8
+wpq_compact,excepted_endpoints,616
+wpq_compact,exceptions,10
+wpq_compact,hold_slack_ns,0.010641
+wpq_compact,max_delays_ns,1.111
+wpq_compact,period_ns,1.111
+wpq_compact,power_mw,140.571
+wpq_compact,setup_slack_ns,0.102587
+wpq_compact,synth_cells,49955
+wpq_compact,timed_endpoints,65484
+wpq_compact,wire_length_um,1.01784e+06
 wpq_poison,bench_ack_wait_max,7
 wpq_poison,bench_append_interval,2.429
 wpq_poison,bench_busy_bank_append_interval,2.959
