@@ -469,34 +469,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# hold at the new cells' inputs is held to the margin of the base's repair; the nets into
-# them belong to the base, so each pin that misses it gets delay cells of its own in front
+# hold on the paths into and out of the new registers is held to the margin of the base's
+# repair: a register input that misses it, on a new register or on one that a new cell
+# drives, such as the next flop of a chain, gets delay cells of its own in front
 if {[info exists eco_hold_margin]} {
-  unset_dont_use $hold_cells
-  set hold_inserted 0
-  foreach inst [lrange $added 0 end] {
+  set hold_pins {}
+  foreach inst $added {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || \
-          [[$iterm getMTerm] getName] eq "CLK"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-      foreach cell $hold_cells {
-        set slack [get_property [get_pins $pin_name] slack_min]
-        if {$slack eq "" || $slack >= $eco_hold_margin} {
-          break
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend hold_pins [list $inst [[$iterm getMTerm] getName]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] ne "CLK"} {
+            lappend hold_pins [list [$load getInst] [[$load getMTerm] getName]]
+          }
         }
-        set location [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
-        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
-          -buffer_name eco_hold -net_name eco_hold_net]
-        lappend added [$block findInst [get_full_name $pad]]
-        incr hold_inserted
-        estimate_parasitics -placement
       }
     }
   }
+  unset_dont_use $hold_cells
+  set hold_inserted 0
+  set unconstrained 0
+  foreach pair [lsort -unique $hold_pins] {
+    lassign $pair inst pin
+    set pin_name [string map {[ \\[ ] \\]} [$inst getName]/$pin]
+    if {[llength [get_pins -quiet $pin_name]] != 1} {
+      error "eco: no single pin [$inst getName]/$pin for the hold check"
+    }
+    if {[get_property [get_pins $pin_name] slack_min] eq ""} {
+      incr unconstrained
+    }
+    foreach cell $hold_cells {
+      set slack [get_property [get_pins $pin_name] slack_min]
+      if {$slack eq "" || $slack >= $eco_hold_margin} {
+        break
+      }
+      set location [list [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      lappend added [$block findInst [get_full_name $pad]]
+      incr hold_inserted
+      estimate_parasitics -placement
+    }
+  }
   set_dont_use $hold_cells
-  puts "eco: $hold_inserted delay cells ahead of new cells' inputs, for a hold margin of $eco_hold_margin ps"
+  puts "eco: $hold_inserted delay cells ahead of [llength [lsort -unique $hold_pins]] register inputs on paths of new cells ($unconstrained without a hold check), for a hold margin of $eco_hold_margin ps"
 }
 
 # only the new cells move

@@ -32,10 +32,12 @@ report_checks -from [get_cells u_walk.probe_ptr*] -to $meta_inputs -path_delay m
 report_checks -through [get_pins -quiet eco_*/Y] -path_delay max -scenes slow -group_path_count 4 \
   -format full_clock_expanded -fields {fanout} -digits 3 > $report_dir/eco_new_gates.rpt
 
-# hold at the inputs of the cells that the revision added
+# hold into and out of the cells that the revision added
 set new_pins {}
+set new_clocks {}
 set stream [open $report_dir/eco_added.txt]
 foreach name [split [string trim [read $stream]] \n] {
+  lappend new_clocks {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
   foreach pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/*] {
     if {[get_property $pin direction] eq "input"} {
       lappend new_pins $pin
@@ -45,6 +47,8 @@ foreach name [split [string trim [read $stream]] \n] {
 close $stream
 report_checks -to $new_pins -path_delay min -group_path_count 6 -format full_clock_expanded -digits 3 \
   > $report_dir/eco_new_cells_hold.rpt
+report_checks -from $new_clocks -path_delay min -group_path_count 6 -format full_clock_expanded -digits 3 \
+  > $report_dir/eco_new_cells_hold_from.rpt
 
 report_tns > $report_dir/6_final_summary.rpt
 report_wns >> $report_dir/6_final_summary.rpt
