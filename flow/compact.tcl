@@ -37,5 +37,7 @@ set route_slew_margin 10
 # lower of its two starts) less the 48 ps kept for the stop term
 set eco_setup_margin 105
 
-# the cells that the revision adds are held to the hold margin of the base's repair
-set eco_hold_margin $hold_margin
+# paths into and out of the revision's new registers are held to the base's 5 ps hold margin,
+# judged on placement estimates, which took a chain neighbour's clock as 10 ps earlier than
+# the extracted tree does; at 5 and at 10 ps that scan path kept +5.7 ps on extracted wires
+set eco_hold_margin [expr {$hold_margin + 10}]
