@@ -184,6 +184,53 @@ wpq_compact,setup_slack_ns,0.102587
 wpq_compact,synth_cells,49955
 wpq_compact,timed_endpoints,65484
 wpq_compact,wire_length_um,1.01784e+06
+wpq_compact_poison,bench_ack_wait_max,7
+wpq_compact_poison,bench_append_interval,2.429
+wpq_compact_poison,bench_busy_bank_append_interval,2.959
+wpq_compact_poison,bench_busy_bank_home_gap,12
+wpq_compact_poison,bench_busy_bank_mean_probes,7
+wpq_compact_poison,bench_busy_bank_write_gap,10
+wpq_compact_poison,bench_cycles,17909
+wpq_compact_poison,bench_first_probe_latency,6
+wpq_compact_poison,bench_hot_bank_append_interval,3.731
+wpq_compact_poison,bench_hot_bank_lookup_interval,3.288
+wpq_compact_poison,bench_hot_bank_mean_probes,2.69
+wpq_compact_poison,bench_hot_bank_paced_append_interval,3
+wpq_compact_poison,bench_hot_bank_paced_lookup_interval,3
+wpq_compact_poison,bench_hot_bank_paced_mean_probes,1.25
+wpq_compact_poison,bench_hot_bank_paced_write_gap,3
+wpq_compact_poison,bench_hot_bank_write_gap,11
+wpq_compact_poison,bench_hot_line_append_interval,2.623
+wpq_compact_poison,bench_hot_line_full_append_interval,2.539
+wpq_compact_poison,bench_hot_line_full_lookup_interval,2.077
+wpq_compact_poison,bench_hot_line_lookup_interval,2.1
+wpq_compact_poison,bench_hot_line_mean_probes,1.09
+wpq_compact_poison,bench_lookup_interval,2.4
+wpq_compact_poison,bench_lookup_latency,13
+wpq_compact_poison,bench_mean_probes,1.63
+wpq_compact_poison,bench_pfail_checkpoint_cycles,243
+wpq_compact_poison,bench_stall_append_interval,3
+wpq_compact_poison,bench_stall_occupancy_early,6
+wpq_compact_poison,bench_stall_occupancy_late,6
+wpq_compact_poison,bench_stride_append_interval,2.266
+wpq_compact_poison,bench_stride_lookup_interval,2.01
+wpq_compact_poison,bench_stride_mean_probes,1.02
+wpq_compact_poison,bench_sustained_from_ns,3741
+wpq_compact_poison,bench_sustained_to_ns,17073
+wpq_compact_poison,cell_area_um2,10165.5
+wpq_compact_poison,core_area_um2,20225.4
+wpq_compact_poison,die_area_um2,59348.8
+wpq_compact_poison,eco_cells,19
+wpq_compact_poison,excepted_endpoints,616
+wpq_compact_poison,exceptions,10
+wpq_compact_poison,hold_slack_ns,0.009562
+wpq_compact_poison,max_delays_ns,1.111
+wpq_compact_poison,period_ns,1.111
+wpq_compact_poison,power_mw,140.502
+wpq_compact_poison,setup_slack_ns,0.081571
+wpq_compact_poison,synth_cells,49809
+wpq_compact_poison,timed_endpoints,65510
+wpq_compact_poison,wire_length_um,1.01898e+06
 wpq_poison,bench_ack_wait_max,7
 wpq_poison,bench_append_interval,2.429
 wpq_poison,bench_busy_bank_append_interval,2.959
