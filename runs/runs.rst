@@ -136,18 +136,57 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,531 and 39,534
+   * - 13
+     - Compact derivative, first placement and global route, index pair
+       after slot 0, 1 or 2 of the north tier (slot 1 kept)
+     - global route
+     - met at placement (all three)
+     - 0
+     - ..
+     - 0 (663, 518 and 1,422 tracks over the adjusted capacity)
+     - ..
+     - 38,696
+   * - 14
+     - Compact base, first routed layout
+     - routed
+     - +102.6 at sign-off
+     - 0
+     - +10.2 at sign-off, 2 slew misses of delay cells
+     - 0
+     - 0
+     - 39,021
+   * - 15
+     - Compact base, 10% slew margin after the last hold repair
+     - routed
+     - +102.6 at sign-off
+     - 0
+     - +10.6 at sign-off
+     - 0
+     - 0
+     - 39,021
+   * - 16
+     - Compact poison revision by ECO on run 15, hold target of 15 ps on
+       the new registers' paths (19 cells added, none moved)
+     - routed
+     - +81.6 at sign-off
+     - 0
+     - +9.6 at sign-off
+     - 0
+     - 0
+     - 39,025
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
-Runs 8 to 12 take their area from the flow's final report (standard cells
+Runs 8 to 16 take their area from the flow's final report (standard cells
 and macros), and their overflow counts global-route edges above the real
 track capacity.
 
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
-`1 GHz poison ECO`_ and `Release 1.1`_ (each in a file of its own in this folder).
+`1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_ and
+`Release 1.2`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -159,3 +198,6 @@ Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 .. _1 GHz closure: 08_1ghz_closure.rst
 .. _1 GHz poison ECO: 09_1ghz_poison_eco.rst
 .. _Release 1.1: 10_release.rst
+.. _Compact closure: 11_compact_closure.rst
+.. _Compact poison ECO: 12_compact_poison_eco.rst
+.. _Release 1.2: 13_release.rst
