@@ -14,12 +14,17 @@ Grades and revisions
 --------------------
 
 The block ships in two speed grades, with ``clk`` at 900 MHz (1.111 ns)
-and at 1 GHz (1.000 ns), each in two revisions. The poison revision is a
-functional ECO on the routed base of its grade (*Specification*, section
-Poison revision). All four have the same outline, pin shapes and order,
-supply pins, power grid and free M7 tracks, and their views all name the
-cell ``wpq``, so any of them fits the same place in the top without a
-change to the floorplan or to the top's routing.
+and at 1 GHz (1.000 ns), and as a compact derivative of the 900 MHz
+block in a smaller outline, each in two revisions. The poison revision is
+a functional ECO on the routed base of its grade or derivative
+(*Specification*, section Poison revision). The four levels of the two
+grades have the same outline, pin shapes and order, supply pins, power
+grid and free M7 tracks, so either grade fits the same place in the top
+without a change to the floorplan or to the top's routing. The compact
+derivative has the 900 MHz grade's ports, timing and constraints, and
+keeps each port's edge and its order along the edge, but its outline, pin
+positions and supply straps are its own (`Compact derivative`_). All
+views name the cell ``wpq``.
 
 =======  ========  ======================  ========================================  ===========================
 Grade    Revision  Sign-off level          Views                                     ``rsp_poison``
@@ -29,6 +34,9 @@ Grade    Revision  Sign-off level          Views                                
                                                                                      host output
 1 GHz    Base      ``wpq_1ghz``            ``build/1ghz/flow/views/``                Tied to 0, no timing arc
 1 GHz    Poison    ``wpq_1ghz_poison``     ``build/1ghz/eco/poison/flow/views/``     Registered, timed as a
+                                                                                     host output
+Compact  Base      ``wpq_compact``         ``build/compact/flow/views/``             Tied to 0, no timing arc
+Compact  Poison    ``wpq_compact_poison``  ``build/compact/eco/poison/flow/views/``  Registered, timed as a
                                                                                      host output
 =======  ========  ======================  ========================================  ===========================
 
@@ -58,8 +66,10 @@ carry the insertion delay as clock tree path arcs, and at zero input slew
 the ``clk`` tree takes 255 to 299 ps at SS and 161 to 192 ps at FF (900
 MHz base views). The 1 GHz grade has its own tree, whose reference
 register takes the clock 249.0 to 293.8 ps after the pin at SS and 159.9
-to 189.0 ps at FF (1 GHz base views), so a top that changes grade must
-take the new insertion delay from the new views. The top therefore balances its registers at the far end of each
+to 189.0 ps at FF (1 GHz base views), and the compact derivative's
+235.6 to 273.3 ps at SS and 146.3 to 168.5 ps at FF (compact base views),
+so a top that changes level must take the new insertion delay from the
+new views. The top therefore balances its registers at the far end of each
 link against the block's port registers rather than against the clock pin.
 No clock is generated or divided inside the block.
 
@@ -120,11 +130,12 @@ Register port, ``reg_``            ``reg_clk``  10 ns            5 fF
 Test ports, functional mode        ``clk``      445 ps           5 fF
 =================================  ===========  ===============  ======
 
-These budgets are the same in both grades, because the protocol layer and
-the wire across the die do not get faster with the block. The delay
-applies to inputs and outputs alike. In shift mode each budget stretches
-with the tester's clock, by 10 ns over the grade's ``clk`` period, and
-the register port's by 10 ns over 20 ns.
+These budgets are the same in both grades and in the compact derivative,
+because the protocol layer and the wire across the die do not get faster
+with the block. The delay applies to inputs and outputs alike. In shift
+mode each budget stretches with the tester's clock, by 10 ns over the
+grade's ``clk`` period, and the register port's by 10 ns over 20 ns. The
+compact derivative takes the 900 MHz values.
 
 =================================  ==========  ==========
 Ports, shift mode                  900 MHz     1 GHz
@@ -224,6 +235,44 @@ synchronizers. Capture runs on the shift clock, and no at-speed capture
 mode is constrained. In functional mode the top must hold ``scan_en`` and
 ``test_mode`` at 0.
 
+Compact derivative
+------------------
+
+The compact derivative is the 900 MHz block in an outline of 222.48 by
+266.76 um (59,349 um2, 18.4% less than the grades' 72,734 um2). Its
+ports, port budgets, clocks, modes, constraints, reset and start-up rules
+and scan chains are those of the 900 MHz grade, and so are its timing and
+power targets. Each port keeps its edge and its order along the edge, so
+the protocol layer's and the DRAM controller's bus order is unchanged.
+The pin positions are new.
+
+=========================  ==========================  ==========================
+Item                       900 MHz grade               Compact derivative
+=========================  ==========================  ==========================
+Die                        246.24 x 295.38 um          222.48 x 266.76 um
+West and east pins         within 87.3 to 208.1 um     spread evenly over 87.2
+                           from the south edge         to 179.5 um, every second
+                                                       M4 and M6 track
+South pins                 middle of the edge, M5      the same shapes, moved to
+                                                       the middle of the new edge
+M9 supply straps           23 ``VDD``, 23 ``VSS``,     20 ``VDD``, 20 ``VSS``,
+                           1.6 um, every 10.8 um       1.6 um, every 10.8 um
+First ``VSS`` and ``VDD``  2.22 and 4.82 um            6.54 and 9.14 um
+strap from the west edge
+Free M7 tracks             1,283                       1,159
+``clk`` insertion delay    253.1 to 297.4 ps at SS,    235.6 to 273.3 ps at SS,
+(reference register)       161.4 to 188.0 ps at FF     146.3 to 168.5 ps at FF
+Power on the workload      141.1 mW (est.)             140.6 mW (est.)
+Static drop, worst rail    1.04% (7.3 mV, est.)        1.31% (9.2 mV, est.)
+=========================  ==========================  ==========================
+
+The exact pin positions are in the derivative's LEF. The free M7 tracks
+follow the same rule as in the grades, the first M7 track of the kit's
+grid and every third one after it, and the straps repeat at the grades'
+pitch. The static drop is held to the same 2% with every M9 strap taken
+as an ideal source. The figures are those of the compact base's views and
+its sign-off run (``runs/11_compact_closure.rst``).
+
 What the integrator provides
 ----------------------------
 
@@ -245,9 +294,10 @@ What the integrator provides
 Hand-off views
 --------------
 
-``make views`` builds the views of all four levels, each into the
+``make views`` builds the views of all six levels, each into the
 ``views/`` folder of its routed database (`Grades and revisions`_), and
-``make views-900mhz`` or ``make views-1ghz`` those of one grade.
+``make views-900mhz``, ``make views-1ghz`` or ``make views-compact`` those
+of one grade or of the derivative.
 
 ======================================  =====================================
 View                                    Contents

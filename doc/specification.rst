@@ -840,25 +840,26 @@ Mutation analysis leaves one survivor, in ``reg_if``: a write's
 acknowledgement that carries the read data of the access instead of 0.
 A formal miter of the mutated and the unchanged register path (``reg_if``,
 ``reg_cdc`` and both reset synchronizers) proves ``reg_ack`` and
-``reg_rdata`` equal at every cycle from the reset state of both domains.
-It assumes resets of at least 4 ``reg_clk`` and 8 ``clk`` cycles
-(*Interface*, section Resets), 2 to 20 ``clk`` edges in each ``reg_clk``
-cycle, and two properties proved separately on the RTL, which are that
-``csr`` returns 0 on a write and that the crossing stays closed during the
-256-cycle initialization (*Interface*, section Starting up). The proof
-(``abc pdr`` in SymbiYosys, ``make proof-reg-mutant-clocks``) takes about
-2 minutes, and with ``reg_rst_n`` pulses of 1 cycle it finds the
-difference in about 20 s.
+``reg_rdata`` equal at every cycle from the reset state of both domains,
+under the clock relation that *Interface*, section Register clock, states
+(2 to 127 ``clk`` edges in each ``reg_clk`` cycle) and resets of at least
+4 ``reg_clk`` and 8 ``clk`` cycles (*Interface*, section Resets). It also
+takes two properties proved separately on the RTL, which are that ``csr``
+returns 0 on a write and that the crossing stays closed during the
+256-cycle initialization (*Interface*, section Starting up).
 
-With both clocks free the mutant differs even after 4-cycle pulses
-(``make proof-reg-mutant``, which fails and is kept as a listed miss). A
-``clk`` that makes no edge for 3 ``reg_clk`` cycles lets the core carry
-out a read that the reset has cleared and acknowledge the following write
-with its data. The 900 MHz grade has 18 ``clk`` edges in a ``reg_clk``
-cycle and the 1 GHz grade 20, the bound of the proof, so a ``reg_clk``
-slower than 20 ns at 1 GHz is not covered. Wider ratios gave no answer
-within 15 minutes. The mutant therefore stays listed, with the clock
-ratio as its reason.
+``abc pdr`` in SymbiYosys gives no answer on the miter with an upper bound
+on the ratio of 64 or 130 edges, so the proof is split in two
+(``make proof-reg-mutant-relation``, about 2 minutes). The miter assumes
+the least number of edges and that ``reg_clk`` makes two edges before
+``clk`` edge 255 after a core reset, and a lemma proves that window from
+the ratio of 2 to 127. Each part fails as it must with one edge fewer, a
+window one edge longer, or a ratio of 128. The earlier proof with 2 to 20
+edges (``make proof-reg-mutant-clocks``) still passes. With both clocks
+free the mutant differs (``make proof-reg-mutant``, which fails): a
+``clk`` that makes no edge for 3 ``reg_clk`` cycles breaks the stated
+relation, and the mutant is then seen at the ports. Both grades lie
+inside the relation, with 18 or 19 edges at 900 MHz and 20 at 1 GHz.
 
 The runs print these figures, which are held to the targets of the
 specification's limits.
