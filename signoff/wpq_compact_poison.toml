@@ -1,5 +1,5 @@
 include = "signoff/wpq_compact_poison.limits.toml"
-design = "design_poison.json"
+design = "design_compact_poison.json"
 
 [files]
 synth = "build/compact/eco/poison/synth/wpq.v"
