@@ -174,12 +174,23 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,025
+   * - 17
+     - Release 1.2: clean clone of ``ad2bd13``, whole sign-off of both
+       compact levels with ``--release``, the revision again at
+       ``ca394c2`` after its design file was mended
+     - routed
+     - +102.6 and +81.6 at sign-off
+     - 0
+     - +10.6 and +9.6 at sign-off
+     - 0
+     - 0
+     - 39,021 and 39,025
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
-Runs 8 to 16 take their area from the flow's final report (standard cells
+Runs 8 to 17 take their area from the flow's final report (standard cells
 and macros), and their overflow counts global-route edges above the real
 track capacity.
 
