@@ -771,8 +771,11 @@ The base of the derivative keeps the 48 ps reserve for the poison
 revision's stop term on both start points of the walk loop, as the 1 GHz
 grade does. The poison ECO is the same script on the routed compact base,
 with its repair margin set from the compact base's loop slack less 48 ps.
-The cells that the ECO adds are held to the hold margin of the base's
-repair, with delay cells ahead of any of their inputs that miss it.
+The paths into and out of the registers that the ECO adds are held to
+the base's 5 ps hold margin, with delay cells ahead of any register input
+on them that misses it. The ECO judges hold on placement estimates, which
+read a chain neighbour's clock about 10 ps early against the extracted
+tree, so its target on them is 15 ps.
 
 Verification
 ------------
