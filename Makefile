@@ -179,7 +179,9 @@ check-targets-compact-bad: build/flow/1_floorplan.def build/flow/3_place.def
 	@echo "check-targets-compact-bad: refused as it should be"
 
 # landing checks: function, the flow through placement, equivalence of the placed
-# netlist, constraints and taps on the placed layout, and the floorplan targets
+# netlist, constraints and taps on the placed layout, and the floorplan targets;
+# the derivative synthesizes the 900 MHz rtl with the 900 MHz constraints, so the landing
+# checks place that netlist rather than synthesize it again
 CI_OUT ?= build/ci
 
 ci:
@@ -192,7 +194,8 @@ ci:
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
 	$(call grade_make,1ghz) place check-floorplan
 	signoff run signoff/wpq_1ghz.toml --early build/1ghz/flow/3_place.def --out $(CI_OUT)/early-1ghz
-	$(call grade_make,compact) place check-floorplan check-floorplan-compact-bad check-targets-compact-bad
+	$(call grade_make,compact) place check-floorplan check-floorplan-compact-bad check-targets-compact-bad \
+		NETLIST=build/synth/wpq.v
 	signoff run signoff/wpq_compact.toml --early build/compact/flow/3_place.def --out $(CI_OUT)/early-compact
 	$(MAKE) proof-reg-mutant-relation proof-reg-mutant-bad proof-crossing-env-bad
 	@echo "ci: all landing checks passed"
