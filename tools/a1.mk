@@ -1,0 +1,105 @@
+# stepping A1: a metal-only change of both 900 MHz revisions, each on its routed A0 database;
+# its sources, synthesis and equivalence reuse the revision's rules with its own folder and patches
+A1_DIR := build/a1
+A1_POISON_DIR := $(A1_DIR)/poison
+A1_base_DIR := $(A1_DIR)
+A1_poison_DIR := $(A1_POISON_DIR)
+A1_PATCHES := eco/a1/rtl.patch eco/a1/tb.patch
+A1_POISON_PATCHES := $(wildcard eco/poison/*.patch) $(A1_PATCHES)
+A1_EDIT := eco/a1/metal.tcl
+A1_REFUSAL_DIR := $(A1_DIR)/refusal
+
+# the stepping renames no register, so equivalence takes no name list from a planner
+a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,$(1)),POISON_DIR=$(A1_POISON_DIR) \
+	POISON_PATCHES="$(A1_POISON_PATCHES)" FLOW_DIR=$(A1_POISON_DIR)/flow,POISON_DIR=$(A1_DIR) \
+	POISON_PATCHES="$(A1_PATCHES)" FLOW_DIR=$(A1_DIR)/flow)
+
+.PHONY: a1 a1-sources a1-synth a1-views a1-sum a1-legs metal-eco-refusal equivalence-a1 check-own-a1 \
+	signoff-a1 signoff-a1-base signoff-a1-poison
+
+a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
+
+a1-sources:
+	$(call a1_make,base) poison-sources
+	$(call a1_make,poison) poison-sources
+
+a1-synth:
+	$(call a1_make,base) eco-synth
+	$(call a1_make,poison) eco-synth
+
+a1-views: a1
+	$(call a1_make,base) level-views
+	$(call a1_make,poison) level-views
+
+# the edit and the routing of its nets, the splice of those nets into the A0 DEF, and the
+# database, netlist and timing of the result; each stage reruns when its inputs' content changes
+define metal_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(PNR_TOOL) -version; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+METAL_COMMON := flow/load.tcl flow/settings.tcl constraints/wpq.sdc
+
+define metal_level
+ifneq ($(abspath $(FLOW_DIR)),$(abspath $(1)/flow))
+$(1)/flow/metal_eco.sha256: a1-sum $(2)/final.def
+	$$(call metal_stamp,$(METAL_COMMON) flow/metal_eco.tcl $(A1_EDIT) $(2)/final.def)
+
+$(1)/flow/metal_route.def $(1)/flow/metal_nets.txt &: $(1)/flow/metal_eco.sha256
+	@mkdir -p $(1)/flow/reports
+	PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(1)/flow THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc \
+		BASE_DEF=$(2)/final.def METAL_EDIT=$(A1_EDIT) $$(PNR_TOOL) -exit flow/metal_eco.tcl \
+		> $(1)/flow/metal_eco.log 2>&1 || { rm -f $(1)/flow/metal_route.def; grep "metal_eco:\|ERROR" $(1)/flow/metal_eco.log; exit 1; }
+	@grep "^metal_eco:" $(1)/flow/metal_eco.log
+	@cat $(1)/flow/reports/metal_edit.txt
+
+$(1)/flow/metal_splice.sha256: a1-sum $(1)/flow/metal_route.def
+	$$(call metal_stamp,scripts/def_splice.py $(2)/final.def $(1)/flow/metal_route.def $(1)/flow/metal_nets.txt)
+
+$(1)/flow/metal_splice.def: $(1)/flow/metal_splice.sha256
+	python3 scripts/def_splice.py $(2)/final.def $(1)/flow/metal_route.def $(1)/flow/metal_nets.txt $$@
+
+$(1)/flow/metal_finish.sha256: a1-sum $(1)/flow/metal_splice.def
+	$$(call metal_stamp,$(METAL_COMMON) flow/metal_eco_finish.tcl $(1)/flow/metal_splice.def)
+
+$(1)/flow/6_final.odb $(1)/flow/final.def $(1)/flow/final.v &: $(1)/flow/metal_finish.sha256
+	PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(1)/flow THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc \
+		$$(PNR_TOOL) -exit flow/metal_eco_finish.tcl > $(1)/flow/metal_finish.log 2>&1 || \
+		{ rm -f $(1)/flow/6_final.odb; grep -i error $(1)/flow/metal_finish.log | tail -20; exit 1; }
+
+$(1)/flow/final.gds: $(1)/flow/final.def flow/merge_gds.py
+	DEF=$(1)/flow/final.def GDS=$$@ PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		$$(KLAYOUT_TOOL) -zz -r flow/merge_gds.py > $(1)/flow/merge_gds.log 2>&1 || \
+		{ rm -f $$@; tail -20 $(1)/flow/merge_gds.log; exit 1; }
+endif
+endef
+
+$(eval $(call metal_level,$(A1_DIR),build/flow))
+$(eval $(call metal_level,$(A1_POISON_DIR),build/eco/poison/flow))
+
+# the legs between the change's cells and each spare group, on both A0 layouts before the edit
+a1-legs: build/flow/final.def build/eco/poison/flow/final.def
+	@mkdir -p $(A1_DIR)/legs/base $(A1_DIR)/legs/poison
+	for level in base poison; do \
+		def=$$(test $$level = base && echo build/flow/final.def || echo build/eco/poison/flow/final.def); \
+		PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(A1_DIR)/legs/$$level THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc \
+			BASE_DEF=$$def REPORT=$(A1_DIR)/legs/legs_$$level.txt $(PNR_TOOL) -exit scripts/a1_legs.tcl \
+			> $(A1_DIR)/legs/$$level/legs.log 2>&1 || { tail -5 $(A1_DIR)/legs/$$level/legs.log; exit 1; }; \
+		echo "A0 $$level:"; cat $(A1_DIR)/legs/legs_$$level.txt; \
+	done
+
+# the stage must stop on the poison revision's patch, which needs new registers
+metal-eco-refusal: build/eco/poison/flow/patch.tcl build/flow/final.def
+	@mkdir -p $(A1_REFUSAL_DIR)/reports
+	@if PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(A1_REFUSAL_DIR) THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc \
+		BASE_DEF=build/flow/final.def METAL_EDIT=build/eco/poison/flow/patch.tcl $(PNR_TOOL) -exit flow/metal_eco.tcl \
+		> $(A1_REFUSAL_DIR)/metal_eco.log 2>&1; then \
+		echo "metal-eco-refusal: the stage took the poison patch"; exit 1; fi
+	@grep "^metal_eco: stopped: the patch needs [1-9][0-9]* new registers" $(A1_REFUSAL_DIR)/metal_eco.log | cut -c1-200
+	@echo "metal-eco-refusal: refused as it should be"
+
+# the routed netlists against the patched rtl
+equivalence-a1: a1
+	$(call a1_make,base) equivalence-poison
+	$(call a1_make,poison) equivalence-poison
