@@ -161,6 +161,24 @@ that has waited 16 cycles for the link holds back the start of the next
 walk by one cycle, which frees one response cycle for it. A lookup that
 has already started keeps its latency.
 
+Stepping A0 (the levels of releases 1.0 to 1.2) gives an acknowledgement
+no bound on its wait once the host holds ``rsp_ready`` at 0 for some
+cycles: the freed cycle helps only when a walk start was due, and the
+retries come 16 cycles apart. A host that takes one response cycle in
+three while it offers a lookup every cycle can hold an acknowledgement
+back until the lookups stop.
+
+In stepping A1, an acknowledgement that has waited 8 cycles takes the
+response link ahead of lookup responses and keeps that priority until it
+is on the link. Its wait starts three edges after the edge at which the
+later of its record's two DRAM beats is accepted, or at the edge at which
+the previous acknowledgement is first shown, whichever is later (edge
+``W``). It is then transferred at or before the second edge from ``W + 9``
+on at which ``rsp_ready`` is 1: 14 cycles after ``W`` when the host takes
+one cycle in three. Lookup responses keep their order. With ``rsp_ready``
+at 1 no acknowledgement waits 8 cycles, so neither the priority nor the
+hold-back acts and the rates and latencies are those of A0.
+
 Lookup
 ------
 
@@ -476,7 +494,7 @@ order given.
 =======  ================  ======  ========  ===================================
 Offset   Name              Access  Reset     Contents
 =======  ================  ======  ========  ===================================
-0x00     ``ID``            RO      57505101  Block identification
+0x00     ``ID``            RO      see text  Block identification
 0x04     ``CONTROL``       WO      0         Bit 0 empty start, bit 1 replay
                                              (write 1 to start; bit 0 wins)
 0x08     ``STATUS``        RO      0         Bits 2:0 state, bit 8
@@ -494,6 +512,11 @@ Offset   Name              Access  Reset     Contents
 0x24     ``REPLAY_STOP``   RO      0         Bits 1:0: 0 none, 1 bad magic, 2
                                              wrong sequence number, 3 bad CRC
 =======  ================  ======  ========  ===================================
+
+``ID`` reads ``0x57505101`` in stepping A0 and ``0x57505102`` in stepping
+A1, in both revisions; its low byte is the stepping. A level on which the
+A1 ``ID`` change could not be made on metal keeps ``0x57505101`` and says
+so in its release record.
 
 ``NEXT_SEQ``, ``OLDEST_SEQ`` and ``LIVE_COUNT`` may trail the link by the
 up to three accepted writes that wait in the input buffer and the stamping

@@ -271,6 +271,21 @@ response link. An acknowledgement that has waited 16 cycles holds back the
 start of the next walk by one cycle, which leaves the link free for one
 cycle.
 
+In stepping A0 (releases 1.0 to 1.2, all six levels) an acknowledgement's
+wait has no bound once the host applies back-pressure. The hold-back
+frees a response cycle only when a walk start was due in the next cycle,
+and the 4-bit wait counter wraps, so the retries come 16 cycles apart. A
+cycle model of ``response_if`` and the walk credits gave waits of 57
+cycles with a lookup and one ``rsp_ready`` cycle in every three, and 77
+cycles with ``rsp_ready`` random at 50%. With a lookup offered in every
+cycle the wait lasts as long as the lookups do: the bench's
+``backpressure`` run on the A0 RTL measured 291 cycles in the first case,
+where its 3,000 cycles of lookups ended, and 68 cycles in the second.
+With ``rsp_ready`` at 1 the walk's three response credits allow at most
+three lookup responses in six cycles, no acknowledgement waits 8 cycles,
+and the hold-back never fires. Stepping A1 bounds the wait
+(`A1 metal stepping`_).
+
 DRAM write port load
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -777,6 +792,119 @@ on them that misses it. The ECO judges hold on placement estimates, which
 read a chain neighbour's clock about 10 ps early against the extracted
 tree, so its target on them is 15 ps.
 
+A1 metal stepping
+-----------------
+
+Stepping A1 is a metal-only change of both 900 MHz revisions. The routed
+databases of release 1.0 are stepping A0. A1 changes the metal and via
+layers alone: every cell of the routed A0 database keeps its master, place
+and orientation, taps, end caps, fill and spares included, so that the A0
+base-layer masks are reused. It is two levels, ``wpq_a1`` made on the
+routed ``wpq`` and ``wpq_poison_a1`` made on the routed ``wpq_poison``,
+each with the 900 MHz limits, constraints, modes, clocks, ports and outline
+of ``wpq``. The 1 GHz grade and the compact derivative stay at A0.
+
+=================================  ==========================  ==========================
+Item                               A0                          A1
+=================================  ==========================  ==========================
+Acknowledgement waiting behind     after 16 cycles of waiting  after 8 cycles of waiting
+lookup responses                   the next walk start is      the acknowledgement takes
+                                   held back by one cycle;     the response output ahead
+                                   the 4-bit counter wraps     of lookup responses until
+                                                               it is loaded
+``ID`` register                    ``0x57505101``              ``0x57505102``, the low
+                                                               byte being the stepping
+=================================  ==========================  ==========================
+
+The change
+~~~~~~~~~~
+
+The RTL change is ``eco/a1/rtl.patch``, applied to a copy of the sources
+after the poison patch for the poison revision. The A0 sources, scripts
+and databases stay as released.
+
+* ``ack_wait`` counts the cycles in which an acknowledgement is pending and
+  not loaded, as before, but bit 3 is held once reached:
+  its next value is ``ack_wait[3] | &ack_wait[2:0]`` until the
+  acknowledgement is loaded or none is pending, and bits 2:0 count on.
+* While bit 3 is set, the queue of lookup results counts as not ready.
+  ``load_lookup`` and the output data select are then held off, and
+  ``load_ack`` is taken whenever the output register is free.
+* ``ID`` reads ``0x57505102``: bit 0 loses the address-0x00 term and bit 1
+  gains it.
+
+The one-cycle walk hold-back of A0 stays. It fires only when an
+acknowledgement has waited 15 cycles, which at A1 means that the host has
+given fewer than two ``rsp_ready`` cycles in the seven since the
+acknowledgement took priority; the held-back start then delays a lookup
+response that would in any case queue behind the acknowledgement, so it
+neither helps nor harms the bound. Removing it would change a register's
+input for no gain, and with ``rsp_ready`` at 1 neither the hold-back nor
+the priority fires, so the rates and latencies of the targets are those
+of A0.
+
+The bound
+~~~~~~~~~
+
+An acknowledgement joins the queue of ``response_if`` three edges after
+the edge at which the later of its record's two beats is accepted on the
+DRAM write port. Its wait starts at that edge, or at the edge at which the
+previous acknowledgement is first shown on the response link
+(``rsp_valid`` at 1 with ``rsp_kind`` at 0), whichever is later; call it
+edge ``W``. At A1 it is transferred at or before the second edge from
+``W + 9`` on at which ``rsp_ready`` is sampled at 1: priority is taken at
+edge ``W + 8``, the first such edge transfers any lookup response that
+holds the output register and loads the acknowledgement, and the second
+transfers it. With one ``rsp_ready`` cycle in every three the bound is 14
+cycles after ``W``; with ``rsp_ready`` random at 50% it depends on the
+draw (24 cycles in the cycle model's case). The bench run ``backpressure``
+checks the bound on given ``rsp_ready`` patterns, each with lookups at the
+full rate and writes behind them, and the A0 RTL fails it.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+New logic comes only from the spare gates that A0 placed in three groups
+(``walk``, ``merge`` and ``response``, at the middle of ``u_walk``,
+``u_merge`` and ``u_rsp_if``, 36 gates each: four NAND2, four NOR2, three
+AND2 x2, three OR2 x2, two each of AOI21, OAI21, AO21, OA21 x2, AO22,
+AOI22 and XOR2, four INV and four BUF x2, with a TIELO cell), whose inputs
+are taken off their tie cell, and from rewiring inputs of existing cells,
+including cells that the change leaves without a function. The poison
+revision has used three spares of the ``walk`` group. No cell is added,
+removed, moved or resized; a tie cell that loses its loads stays. No
+sweep, filler removal, placement or repair step runs. The changed nets are
+routed incrementally, on M1 to M5 where they reach, and every other wire
+stays. The clock tree, scan chains, pins, outline, M8, M9 and the kept M7
+tracks are unchanged. The stage that makes the edit stops with a message
+rather than add a cell, so a change that needs a register, or a gate that
+no spare provides, cannot pass it.
+
+Setup, hold, slew and capacitance are met by the choice of spares and by
+routing alone, with a spare buffer as delay where hold needs it, and are
+timed on the extracted parasitics of the routed result. The ``ID`` path
+runs from ``u_reg_if.request_addr`` in the ``reg_clk`` domain to
+``u_reg_cdc.rdata`` in the ``clk`` domain under the register crossing's
+1,111 ps maximum delay; its hold is not timed.
+
+A leg is a wire between a cell near ``csr`` and a spare group. The plan
+put ``csr`` on the south side, 110 to 200 um from every spare group, with
+x1 cells as the only drivers there; an x1 cell reaches its 320 ps
+transition limit at SS at about 27 fF, about 110 um of M4 or M5 with the
+net's own loads, so slew and capacitance, not delay, decide whether the
+``ID`` change can be made. The legs are therefore measured on both A0
+databases before the edit, with their drivers, sizes, loads and the slew
+each would give at SS. Outgoing legs are taken from the strongest existing
+drivers and are as few as possible, and every return leg is driven by an
+x2 spare. If no arrangement meets the slew, capacitance and fanout limits,
+the ``ID`` change is not made on that level, ``ID`` stays ``0x57505101``,
+and the miss is listed with the leg lengths and what the next all-layer
+stepping needs. Neither a new cell nor a relaxed limit makes it.
+
+The routed netlist of each A1 level is proved equivalent to its patched
+RTL, and the masks that differ from A0 are listed from a layer-by-layer
+comparison of the A0 and A1 GDS files.
+
 Verification
 ------------
 
@@ -796,43 +924,49 @@ in *A formal-based approach for efficient RISC-V processor verification*
 
 The bench selects a run with ``+test=NAME``.
 
-==============  ==============================================================
-Run             Contents
-==============  ==============================================================
-``workload``    Sustained random writes and lookups at full rate over a
-                spread of addresses, with activity for power
-``stalls``      Repeated DRAM write stalls of ``3 x MIRROR_DEPTH`` cycles at
-                the spacing derived in `DRAM write port load`_, with the log
-                occupancy checked to stay bounded
-``hazards``     Writes and lookups of one line in the same cycle and one and
-                two cycles apart, on full buckets, on hot banks, across a
-                drain held by a DRAM stall, and lookups every cycle against
-                pending acknowledgements
-``hot_lines``   A single hot line and a 128-byte stride at full rate
-``latency``     Lookups with an idle walk engine, each timed against
-                ``5 + P`` cycles, for one to eight probes and empty buckets
-``resets``      Each reset alone and both together at their minimum length,
-                in mid-traffic, in every cycle of a DRAM transfer and of a
-                register crossing, from a random start state, with an access
-                in the first cycle after each reset ends
-``replay``      Power loss, replay and restart, including torn records, more
-                than eight records of one line, more than 1,024 records, an
-                empty start, and repeated losses
-``power_fail``  Power fail in each state, including before the start command
-                and during replay and header invalidation
-``registers``   All registers, access rules by state, and resets of one
-                domain during an access
-``directed``    Every bucket taken from 0 to 8 live entries and back, each
-                level checked by slot, walk latency and a waiting ninth
-                write; a bank kept busy by walks through a DRAM stall, with
-                exactly ``MIRROR_DEPTH + 2`` writes accepted; and the drain
-                around a power fail, with a home write due never left idle
-                for more than 16 cycles while a write waits for a slot
-``poison``      Poison revision only: poisoned entries met first, behind
-                partial and full cover, on another line of the chain, on the
-                seventh and eighth probe, in the append write register, and
-                after replay
-==============  ==============================================================
+================  ================================================================
+Run               Contents
+================  ================================================================
+``workload``      Sustained random writes and lookups at full rate over a
+                  spread of addresses, with activity for power
+``stalls``        Repeated DRAM write stalls of ``3 x MIRROR_DEPTH`` cycles at
+                  the spacing derived in `DRAM write port load`_, with the log
+                  occupancy checked to stay bounded
+``hazards``       Writes and lookups of one line in the same cycle and one and
+                  two cycles apart, on full buckets, on hot banks, across a
+                  drain held by a DRAM stall, and lookups every cycle against
+                  pending acknowledgements
+``hot_lines``     A single hot line and a 128-byte stride at full rate
+``latency``       Lookups with an idle walk engine, each timed against
+                  ``5 + P`` cycles, for one to eight probes and empty buckets
+``resets``        Each reset alone and both together at their minimum length,
+                  in mid-traffic, in every cycle of a DRAM transfer and of a
+                  register crossing, from a random start state, with an access
+                  in the first cycle after each reset ends
+``replay``        Power loss, replay and restart, including torn records, more
+                  than eight records of one line, more than 1,024 records, an
+                  empty start, and repeated losses
+``power_fail``    Power fail in each state, including before the start command
+                  and during replay and header invalidation
+``registers``     All registers, access rules by state, and resets of one
+                  domain during an access
+``directed``      Every bucket taken from 0 to 8 live entries and back, each
+                  level checked by slot, walk latency and a waiting ninth
+                  write; a bank kept busy by walks through a DRAM stall, with
+                  exactly ``MIRROR_DEPTH + 2`` writes accepted; and the drain
+                  around a power fail, with a home write due never left idle
+                  for more than 16 cycles while a write waits for a slot
+``poison``        Poison revision only: poisoned entries met first, behind
+                  partial and full cover, on another line of the chain, on the
+                  seventh and eighth probe, in the append write register, and
+                  after replay
+``backpressure``  Stepping A1 only: acknowledgements behind lookups at the
+                  full rate under ``rsp_ready`` back-pressure, each checked
+                  against the bound of `A1 metal stepping`_, for one
+                  ``rsp_ready`` cycle in every three and for ``rsp_ready``
+                  random at 50%; with ``rsp_ready`` at 1 nothing waits
+                  8 cycles
+================  ================================================================
 
 The poison revision runs every run with ``+poison``, which switches the
 model to the revision's lookup rule (*Interface*, section Lookup). The
