@@ -85,6 +85,7 @@ grade_make = $(MAKE) GRADE=$(filter-out 900mhz,$(1))
 
 views:
 	$(foreach grade,$(GRADES),$(call grade_make,$(grade)) level-views poison-views &&) true
+	$(MAKE) a1-views
 
 $(addprefix views-,$(GRADES)): views-%:
 	$(call grade_make,$*) level-views poison-views
@@ -99,7 +100,7 @@ poison-views: level-views poison-sources
 SIGNOFF_ARGS ?=
 
 signoff:
-	status=0; $(foreach grade,$(GRADES),$(MAKE) signoff-$(grade) || status=1;) exit $$status
+	status=0; $(foreach grade,$(GRADES),$(MAKE) signoff-$(grade) || status=1;) $(MAKE) signoff-a1 || status=1; exit $$status
 
 # a faster grade is a drop-in for the 900 MHz block, and its sign-off compares the two layouts
 signoff-900mhz:
@@ -132,6 +133,27 @@ check-own-poison:
 
 signoff-poison: poison-views
 	signoff run signoff/$(LEVEL)_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
+
+# stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
+# chains that it keeps, four states, the layout targets, equivalence, the stage's refusal of
+# a change that needs new registers, and the masks it changes
+signoff-a1:
+	status=0; $(MAKE) signoff-a1-base || status=1; $(MAKE) signoff-a1-poison || status=1; exit $$status
+
+signoff-a1-base: a1-views a1-synth
+	signoff run signoff/wpq_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-base || status=1; exit $$status
+
+signoff-a1-poison: a1-views a1-synth
+	signoff run signoff/wpq_poison_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-poison || status=1; exit $$status
+
+check-own-a1-base check-own-a1-poison: check-own-a1-%:
+	$(MAKE) check-scan ROUTED_NETLIST=$(A1_$*_DIR)/flow/final.v CHECK_DIR=$(A1_$*_DIR)/checks
+	$(MAKE) check-four-state GATE_NETLIST=$(A1_$*_DIR)/synth/wpq.v CHECK_DIR=$(A1_$*_DIR)/checks
+	$(MAKE) check-targets ROUTED_DEF=$(A1_$*_DIR)/flow/final.def FLOORPLAN_DEF=build/flow/1_floorplan.def \
+		ROUTED_SPEF=$(A1_$*_DIR)/flow/views/wpq_slow.spef CHECK_DIR=$(A1_$*_DIR)/checks
+	$(call a1_make,$*) equivalence-poison
+	$(MAKE) a1-masks-$*
+	$(MAKE) metal-eco-refusal
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(LEVEL)_poison

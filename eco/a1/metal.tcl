@@ -1,0 +1,12 @@
+# stepping A1 on the routed A0 netlist of either revision; its names are those of the
+# base's synthesis, which the poison ECO kept
+
+set metal_edits {
+  {spare walk OR2x2_ASAP7_75t_L {A net15994 B _051005_} a1_queue_empty}
+  {loads net15994 a1_queue_empty}
+  {rewire _086723_ A2 _051005_}
+  {rewire _086723_ B3 _051003_}
+  {rewire _058457_ A3 _022086_}
+  {spare merge OR2x2_ASAP7_75t_L {A _022093_ B _021501_} a1_id_bit1}
+  {loads _022093_ a1_id_bit1}
+}
