@@ -14,7 +14,7 @@ a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,
 	POISON_PATCHES="$(A1_POISON_PATCHES)" FLOW_DIR=$(A1_POISON_DIR)/flow,POISON_DIR=$(A1_DIR) \
 	POISON_PATCHES="$(A1_PATCHES)" FLOW_DIR=$(A1_DIR)/flow)
 
-.PHONY: a1 a1-sources a1-synth a1-views a1-sum a1-legs metal-eco-refusal equivalence-a1 check-own-a1 \
+.PHONY: a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
 	signoff-a1 signoff-a1-base signoff-a1-poison
 
 a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
@@ -88,6 +88,36 @@ a1-legs: build/flow/final.def build/eco/poison/flow/final.def
 			> $(A1_DIR)/legs/$$level/legs.log 2>&1 || { tail -5 $(A1_DIR)/legs/$$level/legs.log; exit 1; }; \
 		echo "A0 $$level:"; cat $(A1_DIR)/legs/legs_$$level.txt; \
 	done
+
+# the masks of the stepping, from a layer-by-layer comparison of each A1 GDS with its A0 GDS;
+# the base layers and everything above M5 must not differ
+A1_FIXED_LAYERS := base,V5,M6,V6,M7,V7,M8,V8,M9
+a1_base_A0_GDS := build/flow/final.gds
+a1_poison_A0_GDS := build/eco/poison/flow/final.gds
+
+a1-masks: a1-masks-base a1-masks-poison
+
+a1-masks-base a1-masks-poison: a1-masks-%: a1
+	@mkdir -p $(A1_$*_DIR)/masks
+	GDS_A0=$(a1_$*_A0_GDS) GDS_A1=$(A1_$*_DIR)/flow/final.gds REPORT=$(A1_$*_DIR)/masks/gds_layers.txt \
+		UNCHANGED_LAYERS=$(A1_FIXED_LAYERS) THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(ASAP7_PLATFORM) \
+		$(KLAYOUT_TOOL) -zz -r scripts/gds_layers.py > $(A1_$*_DIR)/masks/gds_layers.log 2>&1; status=$$?; \
+		cat $(A1_$*_DIR)/masks/gds_layers.log; exit $$status
+
+# the boundary against A0: the same pins and outline, and the obstructions that differ by layer
+a1-boundary: a1-views
+	$(MAKE) --no-print-directory level-views
+	$(MAKE) --no-print-directory level-views FLOW_DIR=build/eco/poison/flow
+	python3 scripts/lef_compare.py build/flow/views/wpq.lef $(A1_DIR)/flow/views/wpq.lef
+	python3 scripts/lef_compare.py build/eco/poison/flow/views/wpq.lef $(A1_POISON_DIR)/flow/views/wpq.lef
+
+# the comparison must refuse an abstract with one pin moved
+a1-boundary-bad: a1-views
+	@mkdir -p $(A1_DIR)/checks
+	perl -0pe 's/(  PIN clk\n.*?RECT  )([0-9.]+)/$$1 . ($$2 + 0.1)/se' $(A1_DIR)/flow/views/wpq.lef > $(A1_DIR)/checks/moved_pin.lef
+	@if python3 scripts/lef_compare.py $(A1_DIR)/flow/views/wpq.lef $(A1_DIR)/checks/moved_pin.lef; then \
+		echo "a1-boundary-bad: the comparison passed a moved pin"; exit 1; fi
+	@echo "a1-boundary-bad: refused as it should be"
 
 # the stage must stop on the poison revision's patch, which needs new registers
 metal-eco-refusal: build/eco/poison/flow/patch.tcl build/flow/final.def
