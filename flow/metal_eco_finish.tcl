@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] cap_limit.tcl]
 
 set ::clock_tree_built 1
 read_technology
@@ -45,19 +46,25 @@ foreach corner {slow fast} {
   close $stream
 }
 
-# slew, load and fanout of each changed net at the slow corner, against the cells' limits
+# slew, load and fanout of each changed net at the slow corner, against the driver's limits
 set stream [open $report_dir/metal_nets.rpt w]
+puts $stream [format "%-16s %-36s %8s %8s %8s %8s %6s" net driver cap_ff limit_ff slew_ps limit_ps loads]
 foreach pin $pins {
   set net [get_nets -of_objects $pin]
-  puts $stream "[get_full_name $net] from [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name])"
-  close $stream
-  report_net -corner slow -digits 3 [get_full_name $net] >> $report_dir/metal_nets.rpt
-  report_checks -through $pin -path_delay max -corner slow -format full -fields {slew cap fanout} \
-    -digits 3 -group_path_count 1 > /dev/null
-  set stream [open $report_dir/metal_nets.rpt a]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  report_net -corner slow -digits 3 [get_full_name $net] > $flow_dir/net.rpt
+  set file [open $flow_dir/net.rpt]
+  regexp {Total capacitance: [0-9.]+-([0-9.]+)} [read $file] match cap
+  close $file
+  set slew 0.0
+  foreach net_pin [get_pins -of_objects $net] {
+    set slew [expr {max($slew, [get_property $net_pin slew_max])}]
+  }
+  puts $stream [format "%-16s %-36s %8.2f %8s %8.1f %8.1f %6d" [get_full_name $net] \
+    "[get_full_name $pin] $master" $cap [cap_limit $master [get_property $pin lib_pin_name]] $slew \
+    [sta::max_slew_check_limit] [llength [get_pins -of_objects $net -filter "direction == input"]]]
 }
 close $stream
-report_check_types -max_slew -max_capacitance -max_fanout -verbose > $report_dir/metal_limits_all.rpt
 
 report_tns > $report_dir/6_final_summary.rpt
 report_wns >> $report_dir/6_final_summary.rpt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] .. flow cap_limit.tcl]
 
 # legs between the cells of the change and each spare group, measured on the routed A0 layout
 # before the edit: placement estimates on M4 at the slow corner, each leg tried alone
@@ -15,6 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # net or load pin, and what it carries
 set outgoing {
   _022093_ "ID bit 1 before the change"
+  _022092_ "last term of ID bit 1"
   _021501_ "address 0x00 and access"
   _021502_ "address 0x00 and access, inverted"
   net15994 "lookup queue empty"
@@ -22,6 +24,7 @@ set outgoing {
 }
 set returns {
   {u_reg_cdc.rdata\[1\]$_DFF_P_} D _022093_ "ID bit 1 after the change"
+  _058463_ C2 _022092_ "last term of ID bit 1 with the ID term"
   rebuffer9673 A net15994 "lookup queue empty or acknowledgement first"
 }
 set groups {walk merge response}
@@ -52,27 +55,6 @@ proc free_spare {group master x y} {
     }
   }
   return $best
-}
-
-# the output's capacitance limit in the slow library
-proc cap_limit {master pin} {
-  foreach file [library_files [dict get $::corner_tags slow]] {
-    set stream [open $file rb]
-    set text [read $stream]
-    close $stream
-    if {[string match *.gz $file]} {
-      set text [zlib gunzip $text]
-    }
-    set start [string first "cell ($master)" $text]
-    if {$start < 0} {
-      continue
-    }
-    set start [string first "pin ($pin)" $text $start]
-    if {[regexp -start $start {max_capacitance : ([0-9.]+)} $text match limit]} {
-      return $limit
-    }
-  }
-  error "a1_legs: no capacitance limit for $master/$pin"
 }
 
 proc location {inst} {
@@ -130,7 +112,7 @@ foreach {net carries} $outgoing {
     lassign [location $spare] spare_x spare_y
     set length [expr {double(abs($spare_x - $x) + abs($spare_y - $y)) / $dbu}]
     set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
-    puts $stream [format "%-9s %-30s %-8s %-24s %-22s %6.1f %7.2f %7.2f %6.1f %6d %s" \
+    puts $stream [format "%-9s %-30s %-8s %-24s %-22s %6.1f %7.2f %7s %6.1f %6d %s" \
       outgoing $net $group "[get_full_name $driver_cell] $master" [$spare getName] $length [total_cap $net] \
       $cap_max [worst_slew $net] $loads $carries]
     $iterm disconnect
@@ -156,7 +138,7 @@ foreach {inst_name pin source carries} $returns {
     lassign [location $spare] spare_x spare_y
     set length [expr {double(abs($spare_x - $x) + abs($spare_y - $y)) / $dbu}]
     set cap_max [cap_limit OR2x2_ASAP7_75t_L Y]
-    puts $stream [format "%-9s %-30s %-8s %-24s %-22s %6.1f %7.2f %7.2f %6.1f %6d %s" \
+    puts $stream [format "%-9s %-30s %-8s %-24s %-22s %6.1f %7.2f %7s %6.1f %6d %s" \
       return [string map {\\ {}} $inst_name]/$pin $group "OR2x2 (spare)" [$spare getName] $length \
       [total_cap a1_leg] $cap_max [worst_slew a1_leg] 1 $carries]
     $load disconnect
