@@ -14,7 +14,7 @@ a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,
 	POISON_PATCHES="$(A1_POISON_PATCHES)" FLOW_DIR=$(A1_POISON_DIR)/flow,POISON_DIR=$(A1_DIR) \
 	POISON_PATCHES="$(A1_PATCHES)" FLOW_DIR=$(A1_DIR)/flow)
 
-.PHONY: a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
+.PHONY: a1-bench-on-a0 a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
 	signoff-a1 signoff-a1-base signoff-a1-poison
 
 a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
@@ -118,6 +118,18 @@ a1-boundary-bad: a1-views
 	@if python3 scripts/lef_compare.py $(A1_DIR)/flow/views/wpq.lef $(A1_DIR)/checks/moved_pin.lef; then \
 		echo "a1-boundary-bad: the comparison passed a moved pin"; exit 1; fi
 	@echo "a1-boundary-bad: refused as it should be"
+
+# the A1 bench on the A0 rtl of each revision must miss the bound in the back-pressure cases
+a1-bench-on-a0: a1-sources poison-sources
+	@mkdir -p $(A1_DIR)/a0_bench
+	@for level in wpq wpq_poison; do \
+		signoff run tests/cases/a0_backpressure/$$level.toml --only bench --out $(A1_DIR)/a0_bench/$$level \
+			> $(A1_DIR)/a0_bench/$$level.log 2>&1; \
+		grep -q "^FAIL  bench" $(A1_DIR)/a0_bench/$$level.log || \
+			{ echo "a1-bench-on-a0: $$level did not fail the A1 bench"; tail -5 $(A1_DIR)/a0_bench/$$level.log; exit 1; }; \
+		echo "$$level, A0 rtl:"; grep -h "^backpressure \|^FIGURE ack_wait" $(A1_DIR)/a0_bench/$$level/bench/run*.log; \
+	done
+	@echo "a1-bench-on-a0: both revisions' A0 rtl miss the bound, as they should"
 
 # the stage must stop on the poison revision's patch, which needs new registers
 metal-eco-refusal: build/eco/poison/flow/patch.tcl build/flow/final.def
