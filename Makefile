@@ -135,10 +135,12 @@ signoff-poison: poison-views
 	signoff run signoff/$(LEVEL)_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
 
 # stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
-# chains that it keeps, four states, the layout targets, equivalence, the stage's refusal of
-# a change that needs new registers, and the masks it changes
+# chains that it keeps, four states, the layout targets, equivalence, the masks it changes,
+# the stage's refusal of a change that needs new registers, the A1 bench's bound missed by the
+# A0 rtl, and the boundary against A0
 signoff-a1:
-	status=0; $(MAKE) signoff-a1-base || status=1; $(MAKE) signoff-a1-poison || status=1; exit $$status
+	status=0; $(MAKE) signoff-a1-base || status=1; $(MAKE) signoff-a1-poison || status=1; \
+		$(MAKE) a1-bench-on-a0 a1-boundary a1-boundary-bad || status=1; exit $$status
 
 signoff-a1-base: a1-views a1-synth
 	signoff run signoff/wpq_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-base || status=1; exit $$status

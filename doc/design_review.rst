@@ -297,3 +297,50 @@ runs that cover them are listed below, numbered on from the table above.
        first placement (run record of the compact derivative), router
        overflow and DRC, sign-off ``routing`` and ``drc`` of
        ``wpq_compact``
+   * - 26
+     - The planned A1 change (``ack_wait == 15`` becoming
+       ``ack_wait == 7``) changes nothing that the bench sees and bounds
+       nothing where it acts. With ``rsp_ready`` at 1 the walk's three
+       response credits allow three lookup responses in six cycles, so an
+       acknowledgement waits about 3 cycles and neither threshold is
+       reached, and a mutant of the constant would survive. Under
+       back-pressure (a lookup and one ``rsp_ready`` cycle in three) the
+       hold-back frees a cycle only when a walk start was due and the
+       4-bit counter wraps, so the retries come every 16 cycles: a cycle
+       model gave waits of 49 cycles with the planned change against 57
+       at A0, and 77 at both with ``rsp_ready`` random at 50%.
+     - High
+     - After 8 cycles of waiting the acknowledgement takes the response
+       output ahead of lookup responses until it is loaded (bit 3 of
+       ``ack_wait`` held, ``load_lookup`` and the data select held off,
+       ``load_ack`` taken). Its bound is stated against given
+       ``rsp_ready`` patterns: transferred by the second ``rsp_ready``
+       cycle after 8 cycles of waiting.
+     - The bench's ``backpressure`` run, failing on the A0 RTL and passing
+       on A1 in both revisions, mutants of the patched design, and the
+       rate and latency figures of both A1 levels (run record of the A1
+       stepping); sign-off ``bench``, ``mutants`` and ``goals`` of
+       ``wpq_a1`` and ``wpq_poison_a1``
+   * - 27
+     - The ``ID`` legs are limited by slew, which metal alone cannot
+       repair. The plan put ``csr`` 110 to 200 um from every spare group,
+       with x1 drivers that A1 can neither size nor buffer; an x1 cell
+       reaches the 320 ps transition limit at SS at about 27 fF, about
+       110 um of M4 or M5 with its loads. The plan also called the path a
+       ``clk``-domain path with hold padding, while it runs from
+       ``u_reg_if.request_addr`` on ``reg_clk`` to ``u_reg_cdc.rdata`` on
+       ``clk`` under a 1,111 ps maximum delay with hold not timed, and the
+       poison ECO's planner, which creates a cell beyond 12 um of a spare
+       and runs a sweep, filler removal and repairs, would break the base
+       layers.
+     - Medium
+     - Legs and drivers are measured on both A0 databases before the
+       edit, outgoing legs from the strongest existing drivers and as few
+       as possible, return legs from x2 spares. Slew, capacitance and
+       fanout decide whether the change is made, and a miss is listed
+       with the leg lengths. The crossing is stated as it is, and the
+       metal-only edit is a stage of its own that stops rather than add a
+       cell.
+     - The leg table of the A1 record (length, driver, load, slew at SS),
+       the stage's refusal of the poison patch, sign-off ``electrical``,
+       ``frozen`` and ``equiv`` of both A1 levels

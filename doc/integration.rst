@@ -15,7 +15,9 @@ Grades and revisions
 
 The block ships in two speed grades, with ``clk`` at 900 MHz (1.111 ns)
 and at 1 GHz (1.000 ns), and as a compact derivative of the 900 MHz
-block in a smaller outline, each in two revisions. The poison revision is
+block in a smaller outline, each in two revisions. The 900 MHz block also
+comes in stepping A1 of both revisions, a metal-only change of its
+released stepping A0 (`Stepping A1`_). The poison revision is
 a functional ECO on the routed base of its grade or derivative
 (*Specification*, section Poison revision). The four levels of the two
 grades have the same outline, pin shapes and order, supply pins, power
@@ -26,19 +28,22 @@ keeps each port's edge and its order along the edge, but its outline, pin
 positions and supply straps are its own (`Compact derivative`_). All
 views name the cell ``wpq``.
 
-=======  ========  ======================  ========================================  ===========================
-Grade    Revision  Sign-off level          Views                                     ``rsp_poison``
-=======  ========  ======================  ========================================  ===========================
-900 MHz  Base      ``wpq``                 ``build/flow/views/``                     Tied to 0, no timing arc
-900 MHz  Poison    ``wpq_poison``          ``build/eco/poison/flow/views/``          Registered, timed as a
-                                                                                     host output
-1 GHz    Base      ``wpq_1ghz``            ``build/1ghz/flow/views/``                Tied to 0, no timing arc
-1 GHz    Poison    ``wpq_1ghz_poison``     ``build/1ghz/eco/poison/flow/views/``     Registered, timed as a
-                                                                                     host output
-Compact  Base      ``wpq_compact``         ``build/compact/flow/views/``             Tied to 0, no timing arc
-Compact  Poison    ``wpq_compact_poison``  ``build/compact/eco/poison/flow/views/``  Registered, timed as a
-                                                                                     host output
-=======  ========  ======================  ========================================  ===========================
+=======  ==========  ======================  ========================================  ===========================
+Grade    Revision    Sign-off level          Views                                     ``rsp_poison``
+=======  ==========  ======================  ========================================  ===========================
+900 MHz  Base        ``wpq``                 ``build/flow/views/``                     Tied to 0, no timing arc
+900 MHz  Poison      ``wpq_poison``          ``build/eco/poison/flow/views/``          Registered, timed as a
+                                                                                       host output
+1 GHz    Base        ``wpq_1ghz``            ``build/1ghz/flow/views/``                Tied to 0, no timing arc
+1 GHz    Poison      ``wpq_1ghz_poison``     ``build/1ghz/eco/poison/flow/views/``     Registered, timed as a
+                                                                                       host output
+Compact  Base        ``wpq_compact``         ``build/compact/flow/views/``             Tied to 0, no timing arc
+Compact  Poison      ``wpq_compact_poison``  ``build/compact/eco/poison/flow/views/``  Registered, timed as a
+                                                                                       host output
+900 MHz  Base A1     ``wpq_a1``              ``build/a1/flow/views/``                  Tied to 0, no timing arc
+900 MHz  Poison A1   ``wpq_poison_a1``       ``build/a1/poison/flow/views/``           Registered, timed as a
+                                                                                       host output
+=======  ==========  ======================  ========================================  ===========================
 
 A grade and revision is chosen by taking all of its views from its own
 folder. The GDS, netlist, parasitics and timing models differ between the
@@ -272,6 +277,41 @@ grid and every third one after it, and the straps repeat at the grades'
 pitch. The static drop is held to the same 2% with every M9 strap taken
 as an ideal source. The figures are those of the compact base's views and
 its sign-off run (``runs/11_compact_closure.rst``).
+
+Stepping A1
+-----------
+
+Stepping A1 of the 900 MHz block, ``wpq_a1`` and ``wpq_poison_a1``, is a
+metal-only change of the databases of release 1.0, which are stepping A0.
+Every cell keeps its master, place and orientation, so the base-layer
+masks of A0 serve A1. The two changes that the chip sees are in
+*Interface*: ``ID`` reads ``0x57505102``, and an acknowledgement that has
+waited 8 cycles takes the response link ahead of lookup responses
+(section Response link).
+
+==========================  ================================================
+Item                        A1 against A0
+==========================  ================================================
+Pins and outline            The same: all 2,499 pins of the abstract, with
+                            their shapes, and the outline and site
+Abstract obstructions       M3, M4 and M5 differ inside the block where the
+                            changed nets run; M1, M2 and M6 to M9 the same
+Supply straps, free M7      The same
+tracks, clock tree, scan
+chains
+Masks                       Eight change, the same in both revisions: M2,
+                            M3, M4 and M5, and V1, V2, V3 and V4; the base
+                            layers, M1 and V5 to M9 are the same
+``ID``                      ``0x57505102`` (A0: ``0x57505101``)
+Timing and parasitic views  New: Liberty and SPEF of both corners and modes,
+                            and the routed netlist; the SDC is the same
+==========================  ================================================
+
+The comparison of the abstracts is ``make a1-boundary``, and that of the
+GDS files, layer by layer, ``make a1-masks``. A top that was timed with
+the A0 views needs the A1 Liberty and SPEF, since the changed nets add
+load and delay on paths inside the block, although no port's budget
+changes.
 
 What the integrator provides
 ----------------------------

@@ -278,9 +278,9 @@ and the 4-bit wait counter wraps, so the retries come 16 cycles apart. A
 cycle model of ``response_if`` and the walk credits gave waits of 57
 cycles with a lookup and one ``rsp_ready`` cycle in every three, and 77
 cycles with ``rsp_ready`` random at 50%. With a lookup offered in every
-cycle the wait lasts as long as the lookups do: the bench's
-``backpressure`` run on the A0 RTL measured 291 cycles in the first case,
-where its 3,000 cycles of lookups ended, and 68 cycles in the second.
+cycle the bench's ``backpressure`` run on the A0 RTL of either revision
+measured waits of up to 129 cycles in the first case and 62 in the
+second, 117 cycles past the A1 bound (``make a1-bench-on-a0``).
 With ``rsp_ready`` at 1 the walk's three response credits allow at most
 three lookup responses in six cycles, no acknowledgement waits 8 cycles,
 and the hold-back never fires. Stepping A1 bounds the wait
