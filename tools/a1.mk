@@ -14,7 +14,7 @@ a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,
 	POISON_PATCHES="$(A1_POISON_PATCHES)" FLOW_DIR=$(A1_POISON_DIR)/flow,POISON_DIR=$(A1_DIR) \
 	POISON_PATCHES="$(A1_PATCHES)" FLOW_DIR=$(A1_DIR)/flow)
 
-.PHONY: a1-bench-on-a0 a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
+.PHONY: a1-bench-on-a0 a1-paths a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
 	signoff-a1 signoff-a1-base signoff-a1-poison
 
 a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
@@ -118,6 +118,15 @@ a1-boundary-bad: a1-views
 	@if python3 scripts/lef_compare.py $(A1_DIR)/flow/views/wpq.lef $(A1_DIR)/checks/moved_pin.lef; then \
 		echo "a1-boundary-bad: the comparison passed a moved pin"; exit 1; fi
 	@echo "a1-boundary-bad: refused as it should be"
+
+# setup, hold, slew and load of every changed net on the views' extracted wires
+a1-paths: a1-views
+	@for dir in $(A1_DIR) $(A1_POISON_DIR); do for corner in slow fast; do \
+		PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$$dir/flow THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc CORNER=$$corner \
+			REPORT=$$dir/flow/reports/a1_paths_$$corner.txt $(PNR_TOOL) -exit scripts/a1_paths.tcl \
+			> $$dir/flow/reports/a1_paths_$$corner.log 2>&1 || { tail -5 $$dir/flow/reports/a1_paths_$$corner.log; exit 1; }; \
+		echo "$$dir, $$corner:"; cat $$dir/flow/reports/a1_paths_$$corner.txt; \
+	done; done
 
 # the A1 bench on the A0 rtl of each revision must miss the bound in the back-pressure cases
 a1-bench-on-a0: a1-sources poison-sources
