@@ -202,8 +202,9 @@ check-targets-compact-bad: build/flow/1_floorplan.def build/flow/3_place.def
 	@grep -q "^FAIL utilization: .*, target 65%" $(FLOW_DIR)/check_targets_compact_bad.log
 	@echo "check-targets-compact-bad: refused as it should be"
 
-# landing checks: function, the flow through placement, equivalence of the placed
-# netlist, constraints and taps on the placed layout, and the floorplan targets;
+# landing checks: function of both revisions and of the A1 poison revision, whose sources
+# hold both patches, the flow through placement, equivalence of the placed netlist,
+# constraints and taps on the placed layout, and the floorplan targets;
 # the derivative synthesizes the 900 MHz rtl with the 900 MHz constraints, so the landing
 # checks place that netlist rather than synthesize it again
 CI_OUT ?= build/ci
@@ -212,6 +213,8 @@ ci:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) poison-sources
 	signoff run signoff/wpq_poison.toml --only design,bench --out $(CI_OUT)/poison
+	$(MAKE) a1-sources
+	signoff run signoff/wpq_poison_a1.toml --only design,bench --out $(CI_OUT)/poison-a1
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
