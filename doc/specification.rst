@@ -905,6 +905,29 @@ The routed netlist of each A1 level is proved equivalent to its patched
 RTL, and the masks that differ from A0 are listed from a layer-by-layer
 comparison of the A0 and A1 GDS files.
 
+The edit
+~~~~~~~~
+
+The same edit serves both revisions, since the poison ECO kept the base's
+names (``eco/a1/metal.tcl``).
+
+* A ``walk`` spare ``OR2x2`` takes the lookup queue's empty term and bit 3
+  of ``ack_wait`` and drives what that term drove, so ``load_lookup``,
+  ``load_ack`` and the data select (in the poison revision the
+  ``rsp_poison`` select too) see the queue as empty while bit 3 is set.
+* Two inputs of the ``AO33`` that computes the next bit 3 move, so that it
+  gives ``bit 3 | carry`` in place of ``bit 3 ^ carry``.
+* The ``AO32`` of ``ID`` bit 0 takes its own A2 net in place of the
+  address-0x00 term.
+* A ``merge`` spare ``OR2x2`` adds the address-0x00 term, with its access
+  enable, to the last AND term of bit 1's multiplexer, whose other input is
+  the same enable.
+
+The ``csr`` read multiplexer stands in the band, 44 to 89 um from the
+spare groups rather than the 110 to 200 um of the plan. Every leg meets
+the slew, capacitance and fanout limits, so the ``ID`` change is made on
+both levels. The stepping changes M2 to M5 and V1 to V4.
+
 Verification
 ------------
 
