@@ -14,7 +14,7 @@ a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,
 	POISON_PATCHES="$(A1_POISON_PATCHES)" FLOW_DIR=$(A1_POISON_DIR)/flow,POISON_DIR=$(A1_DIR) \
 	POISON_PATCHES="$(A1_PATCHES)" FLOW_DIR=$(A1_DIR)/flow)
 
-.PHONY: a1-bench-on-a0 a1-paths a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
+.PHONY: a1-bench-on-a0 a1-mutants a1-mutants-bad a1-paths a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
 	signoff-a1 signoff-a1-base signoff-a1-poison
 
 a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
@@ -139,6 +139,16 @@ a1-bench-on-a0: a1-sources poison-sources
 		echo "$$level, A0 rtl:"; grep -h "^backpressure \|^FIGURE ack_wait" $(A1_DIR)/a0_bench/$$level/bench/run*.log; \
 	done
 	@echo "a1-bench-on-a0: both revisions' A0 rtl miss the bound, as they should"
+
+# hand-made mutants of the stepping's RTL change, each of which one bench run must catch
+a1-mutants: a1-sources
+	python3 scripts/a1_mutants.py tests/cases/a1_mutants/mutants.txt $(A1_DIR) $(A1_DIR)/mutants
+
+# the mutant check must report a change that no run can see as a survivor
+a1-mutants-bad: a1-sources
+	@if python3 scripts/a1_mutants.py tests/cases/a1_mutants/no_change.txt $(A1_DIR) $(A1_DIR)/mutants_bad; then \
+		echo "a1-mutants-bad: an unchanged design passed as caught"; exit 1; fi
+	@echo "a1-mutants-bad: refused as it should be"
 
 # the stage must stop on the poison revision's patch, which needs new registers
 metal-eco-refusal: build/eco/poison/flow/patch.tcl build/flow/final.def
