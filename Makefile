@@ -137,10 +137,10 @@ signoff-poison: poison-views
 # stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
 # chains that it keeps, four states, the layout targets, equivalence, the masks it changes,
 # the stage's refusal of a change that needs new registers, the A1 bench's bound missed by the
-# A0 rtl, and the boundary against A0
+# A0 rtl and by mutants of the change, and the boundary against A0
 signoff-a1:
 	status=0; $(MAKE) signoff-a1-base || status=1; $(MAKE) signoff-a1-poison || status=1; \
-		$(MAKE) a1-bench-on-a0 a1-boundary a1-boundary-bad || status=1; exit $$status
+		$(MAKE) a1-bench-on-a0 a1-mutants a1-mutants-bad a1-boundary a1-boundary-bad || status=1; exit $$status
 
 signoff-a1-base: a1-views a1-synth
 	signoff run signoff/wpq_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-base || status=1; exit $$status
