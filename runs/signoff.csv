@@ -138,6 +138,57 @@ wpq_1ghz_poison,setup_slack_ns,0.018343
 wpq_1ghz_poison,synth_cells,51089
 wpq_1ghz_poison,timed_endpoints,65510
 wpq_1ghz_poison,wire_length_um,1.16879e+06
+wpq_a1,bench_ack_wait_full,5
+wpq_a1,bench_ack_wait_half,23
+wpq_a1,bench_ack_wait_max,7
+wpq_a1,bench_ack_wait_past_bound,0
+wpq_a1,bench_ack_wait_third,12
+wpq_a1,bench_append_interval,2.416
+wpq_a1,bench_busy_bank_append_interval,3.041
+wpq_a1,bench_busy_bank_home_gap,12
+wpq_a1,bench_busy_bank_mean_probes,7
+wpq_a1,bench_busy_bank_write_gap,10
+wpq_a1,bench_cycles,17987
+wpq_a1,bench_first_probe_latency,6
+wpq_a1,bench_hot_bank_append_interval,3.694
+wpq_a1,bench_hot_bank_lookup_interval,3.746
+wpq_a1,bench_hot_bank_mean_probes,3.02
+wpq_a1,bench_hot_bank_paced_append_interval,3
+wpq_a1,bench_hot_bank_paced_lookup_interval,3
+wpq_a1,bench_hot_bank_paced_mean_probes,1.49
+wpq_a1,bench_hot_bank_paced_write_gap,3
+wpq_a1,bench_hot_bank_write_gap,10
+wpq_a1,bench_hot_line_append_interval,2.611
+wpq_a1,bench_hot_line_full_append_interval,2.546
+wpq_a1,bench_hot_line_full_lookup_interval,2.079
+wpq_a1,bench_hot_line_lookup_interval,2.111
+wpq_a1,bench_hot_line_mean_probes,1.11
+wpq_a1,bench_lookup_interval,2.438
+wpq_a1,bench_lookup_latency,13
+wpq_a1,bench_mean_probes,1.69
+wpq_a1,bench_pfail_checkpoint_cycles,230
+wpq_a1,bench_stall_append_interval,3
+wpq_a1,bench_stall_occupancy_early,6
+wpq_a1,bench_stall_occupancy_late,6
+wpq_a1,bench_stride_append_interval,2.263
+wpq_a1,bench_stride_lookup_interval,2.013
+wpq_a1,bench_stride_mean_probes,1.02
+wpq_a1,bench_sustained_from_ns,3741
+wpq_a1,bench_sustained_to_ns,17073
+wpq_a1,cell_area_um2,10220.1
+wpq_a1,core_area_um2,71569.1
+wpq_a1,die_area_um2,72734.4
+wpq_a1,eco_cells,0
+wpq_a1,excepted_endpoints,616
+wpq_a1,exceptions,10
+wpq_a1,hold_slack_ns,0.009337
+wpq_a1,max_delays_ns,1.111
+wpq_a1,period_ns,1.111
+wpq_a1,power_mw,141.078
+wpq_a1,setup_slack_ns,0.096664
+wpq_a1,synth_cells,49907
+wpq_a1,timed_endpoints,65484
+wpq_a1,wire_length_um,1.14432e+06
 wpq_compact,bench_ack_wait_max,7
 wpq_compact,bench_append_interval,2.416
 wpq_compact,bench_busy_bank_append_interval,3.041
@@ -278,3 +329,54 @@ wpq_poison,setup_slack_ns,0.065771
 wpq_poison,synth_cells,49809
 wpq_poison,timed_endpoints,65510
 wpq_poison,wire_length_um,1.14512e+06
+wpq_poison_a1,bench_ack_wait_full,5
+wpq_poison_a1,bench_ack_wait_half,23
+wpq_poison_a1,bench_ack_wait_max,7
+wpq_poison_a1,bench_ack_wait_past_bound,0
+wpq_poison_a1,bench_ack_wait_third,12
+wpq_poison_a1,bench_append_interval,2.429
+wpq_poison_a1,bench_busy_bank_append_interval,2.959
+wpq_poison_a1,bench_busy_bank_home_gap,12
+wpq_poison_a1,bench_busy_bank_mean_probes,7
+wpq_poison_a1,bench_busy_bank_write_gap,10
+wpq_poison_a1,bench_cycles,17909
+wpq_poison_a1,bench_first_probe_latency,6
+wpq_poison_a1,bench_hot_bank_append_interval,3.731
+wpq_poison_a1,bench_hot_bank_lookup_interval,3.288
+wpq_poison_a1,bench_hot_bank_mean_probes,2.69
+wpq_poison_a1,bench_hot_bank_paced_append_interval,3
+wpq_poison_a1,bench_hot_bank_paced_lookup_interval,3
+wpq_poison_a1,bench_hot_bank_paced_mean_probes,1.25
+wpq_poison_a1,bench_hot_bank_paced_write_gap,3
+wpq_poison_a1,bench_hot_bank_write_gap,11
+wpq_poison_a1,bench_hot_line_append_interval,2.623
+wpq_poison_a1,bench_hot_line_full_append_interval,2.539
+wpq_poison_a1,bench_hot_line_full_lookup_interval,2.077
+wpq_poison_a1,bench_hot_line_lookup_interval,2.1
+wpq_poison_a1,bench_hot_line_mean_probes,1.09
+wpq_poison_a1,bench_lookup_interval,2.4
+wpq_poison_a1,bench_lookup_latency,13
+wpq_poison_a1,bench_mean_probes,1.63
+wpq_poison_a1,bench_pfail_checkpoint_cycles,243
+wpq_poison_a1,bench_stall_append_interval,3
+wpq_poison_a1,bench_stall_occupancy_early,6
+wpq_poison_a1,bench_stall_occupancy_late,6
+wpq_poison_a1,bench_stride_append_interval,2.266
+wpq_poison_a1,bench_stride_lookup_interval,2.01
+wpq_poison_a1,bench_stride_mean_probes,1.02
+wpq_poison_a1,bench_sustained_from_ns,3741
+wpq_poison_a1,bench_sustained_to_ns,17073
+wpq_poison_a1,cell_area_um2,10223.6
+wpq_poison_a1,core_area_um2,71569.1
+wpq_poison_a1,die_area_um2,72734.4
+wpq_poison_a1,eco_cells,0
+wpq_poison_a1,excepted_endpoints,616
+wpq_poison_a1,exceptions,10
+wpq_poison_a1,hold_slack_ns,0.00935
+wpq_poison_a1,max_delays_ns,1.111
+wpq_poison_a1,period_ns,1.111
+wpq_poison_a1,power_mw,141.014
+wpq_poison_a1,setup_slack_ns,0.065771
+wpq_poison_a1,synth_cells,50081
+wpq_poison_a1,timed_endpoints,65510
+wpq_poison_a1,wire_length_um,1.14543e+06
