@@ -97,7 +97,7 @@ a1_poison_A0_GDS := build/eco/poison/flow/final.gds
 
 a1-masks: a1-masks-base a1-masks-poison
 
-a1-masks-base a1-masks-poison: a1-masks-%: a1
+a1-masks-base a1-masks-poison: a1-masks-%: a1 $(a1_base_A0_GDS) $(a1_poison_A0_GDS)
 	@mkdir -p $(A1_$*_DIR)/masks
 	GDS_A0=$(a1_$*_A0_GDS) GDS_A1=$(A1_$*_DIR)/flow/final.gds REPORT=$(A1_$*_DIR)/masks/gds_layers.txt \
 		UNCHANGED_LAYERS=$(A1_FIXED_LAYERS) THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(ASAP7_PLATFORM) \
