@@ -106,8 +106,7 @@ a1-masks-base a1-masks-poison: a1-masks-%: a1 $(a1_base_A0_GDS) $(a1_poison_A0_G
 
 # the boundary against A0: the same pins and outline, and the obstructions that differ by layer
 a1-boundary: a1-views
-	$(MAKE) --no-print-directory level-views
-	$(MAKE) --no-print-directory level-views FLOW_DIR=build/eco/poison/flow
+	$(MAKE) --no-print-directory poison-views
 	python3 scripts/lef_compare.py build/flow/views/wpq.lef $(A1_DIR)/flow/views/wpq.lef
 	python3 scripts/lef_compare.py build/eco/poison/flow/views/wpq.lef $(A1_POISON_DIR)/flow/views/wpq.lef
 
