@@ -185,19 +185,53 @@ edges above the real track capacity.
      - 0
      - 0
      - 39,021 and 39,025
+   * - 18
+     - Stepping A1 of the 900 MHz base, first edit with the ``ID`` term at
+       the register input: metal-only stage on the routed base, whole
+       sign-off of ``wpq_a1`` (29 checks pass, no record yet); M6 and V5
+       changed as well, so the edit was replaced
+     - routed
+     - +96.7 at sign-off
+     - 0
+     - +9.3 at sign-off
+     - 0 (13 changed nets)
+     - 0
+     - 39,012
+   * - 19
+     - Stepping A1 of both 900 MHz revisions, the edit of ``56ba041``
+       (eight masks), whole sign-off of both levels with ``--record``
+     - routed
+     - +96.7 and +65.8 at sign-off
+     - 0
+     - +9.3 and +9.4 at sign-off
+     - 0 (13 changed nets)
+     - 0
+     - 39,012 and 39,015
+   * - 20
+     - Release 1.3: clean clone of ``a209498``, whole sign-off of both
+       A1 levels with ``--release``, own checks again at ``42b2bfc``
+     - routed
+     - +96.7 and +65.8 at sign-off
+     - 0
+     - +9.3 and +9.4 at sign-off
+     - 0 (13 changed nets)
+     - 0
+     - 39,012 and 39,015
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
 
-Runs 8 to 17 take their area from the flow's final report (standard cells
+Runs 8 to 20 take their area from the flow's final report (standard cells
 and macros), and their overflow counts global-route edges above the real
-track capacity.
+track capacity. Runs 18 to 20 change no cell, so their area is that of
+the A0 level, and their global route covers the changed nets alone.
 
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
-`1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_ and
-`Release 1.2`_ (each in a file of its own in this folder).
+`1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_,
+`Release 1.2`_, `A1 stepping`_ and `Release 1.3`_ (each in a file of its own in
+this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -212,3 +246,5 @@ Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 .. _Compact closure: 11_compact_closure.rst
 .. _Compact poison ECO: 12_compact_poison_eco.rst
 .. _Release 1.2: 13_release.rst
+.. _A1 stepping: 14_a1_stepping.rst
+.. _Release 1.3: 15_release.rst
