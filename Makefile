@@ -7,10 +7,16 @@ export FLOW_HOME
 # a speed grade other than the 900 MHz one builds into a folder of its own, with the core
 # period of constraints/grade_GRADE.sdc and the layout settings of flow/grade_GRADE.tcl; the
 # compact derivative keeps the 900 MHz constraints and takes the layout settings of flow/compact.tcl
-GRADES := 900mhz 1ghz compact
+# stepping B0 of the 900 MHz block builds like a grade, into build/b0, from a copy of the sources
+# with the A1 and B0 patches applied (tools/b0.mk); its revision takes the poison patches first
+GRADES := 900mhz 1ghz compact b0
 GRADE ?=
 BUILD_DIR := build$(if $(GRADE),/$(GRADE))
 LEVEL := wpq$(if $(GRADE),_$(GRADE))
+POISON_LEVEL := $(if $(filter b0,$(GRADE)),wpq_poison_b0,$(LEVEL)_poison)
+STEPPING_PATCHES := $(if $(filter b0,$(GRADE)),eco/a1/rtl.patch eco/a1/tb.patch $(wildcard eco/b0/*.patch))
+STEPPING_SRC := $(if $(filter b0,$(GRADE)),$(BUILD_DIR)/src)
+SYNTH_FILE_LIST := $(if $(STEPPING_SRC),$(STEPPING_SRC)/files.f,rtl/files.f)
 GRADE_SETTINGS := $(if $(GRADE),$(firstword $(wildcard flow/grade_$(GRADE).tcl flow/$(GRADE).tcl)))
 GRADE_SDC := $(if $(GRADE),$(wildcard constraints/grade_$(GRADE).sdc))
 CLK_PERIOD := $(if $(GRADE_SDC),$(shell sed -n 's/^set core_period //p' $(GRADE_SDC)),1111)
@@ -31,6 +37,7 @@ all: views
 include $(wildcard tools/*.mk)
 include scripts/loop_paths.mk
 include scripts/macro_clocks.mk
+include scripts/meta_paths.mk
 include tests/formal/formal.mk
 
 ifneq ($(wildcard model/model.mk),)
@@ -66,7 +73,7 @@ $(SDC): FORCE
 endif
 
 # poison revision: the frozen sources with the revision's patches applied to a copy
-POISON_PATCHES := $(wildcard eco/poison/*.patch)
+POISON_PATCHES := $(wildcard eco/poison/*.patch) $(STEPPING_PATCHES)
 
 poison-sources: $(POISON_DIR)/sources.sha256
 
@@ -132,7 +139,7 @@ check-own-poison:
 	$(MAKE) equivalence-poison
 
 signoff-poison: poison-views
-	signoff run signoff/$(LEVEL)_poison.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
+	signoff run signoff/$(POISON_LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
 
 # stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
 # chains that it keeps, four states, the layout targets, equivalence, the masks it changes,
@@ -158,7 +165,7 @@ check-own-a1-base check-own-a1-poison: check-own-a1-%:
 	$(MAKE) metal-eco-refusal
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(LEVEL)_poison
+	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(POISON_LEVEL)
 
 LAYOUT_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
 
