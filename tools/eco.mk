@@ -2,7 +2,8 @@ POISON_DIR ?= build/eco/poison
 ECO_DIR := $(POISON_DIR)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/wpq.v
-ECO_RTL = $(addprefix $(ECO_DIR)/,$(SYNTH_RTL))
+# a stepping's patches may add files, so its copy's own list is read when the recipe runs
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(if $(STEPPING_SRC),$(shell grep -v '^\s*\(#\|$$\)' $(ECO_DIR)/rtl/files.f),$(SYNTH_RTL)))
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_BASE_DIR ?= $(BUILD_DIR)/flow
 ECO_REVISION := poison

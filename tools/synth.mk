@@ -6,12 +6,15 @@ ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wpq.v
-SYNTH_RTL := $(shell grep -v '^\s*\(#\|$$\)' rtl/files.f 2>/dev/null)
+SYNTH_FILE_LIST ?= rtl/files.f
+SYNTH_RTL := $(shell grep -v '^\s*\(#\|$$\)' $(SYNTH_FILE_LIST) 2>/dev/null)
+# a patched copy's file list is read when the recipe runs, once the copy is made
+SYNTH_SOURCES = $(if $(STEPPING_SRC),$(shell grep -v '^\s*\(#\|$$\)' $(SYNTH_FILE_LIST)),$(SYNTH_RTL))
 SYNTH_LIB_DIR := $(ASAP7_PLATFORM)/lib/NLDM
 SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SRAM_LIBS := $(SYNTH_LIB_DIR)/fakeram_256x128.lib $(SYNTH_LIB_DIR)/fakeram7_256x32.lib
 
-SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl out_dir=$(SYNTH_DIR) file_list=rtl/files.f \
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl out_dir=$(SYNTH_DIR) file_list=$(SYNTH_FILE_LIST) \
 	mirror_depth=$(MIRROR_DEPTH) platform=$(ASAP7_PLATFORM) threads=$(TOOL_THREADS) sdc=$(SDC)
 
 # equivalence of any netlist with the rtl, by default the synthesized one
@@ -20,7 +23,7 @@ EQ_NAME ?= synth
 EQ_DIR := eq-$(EQ_NAME)
 EQ_REF_CMD = $(SYNTH_TOOL) ref --top wpq -G MIRROR_DEPTH=$(MIRROR_DEPTH) \
 	$(addprefix --lib ,$(SYNTH_LIBS) $(SRAM_LIBS)) \
-	--remove-port scan_out --threads $(TOOL_THREADS) -f rtl/files.f
+	--remove-port scan_out --threads $(TOOL_THREADS) -f $(SYNTH_FILE_LIST)
 EQ_CMD = $(EQCHECK_TOOL) --config $(EQ_DIR)/job.yaml
 
 # the scan outputs are compared in shift mode by the chain test, not here, and
@@ -41,8 +44,8 @@ endef
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: synth-sum $(SDC)
-	$(call synth_stamp,sha256sum rtl/files.f $(SYNTH_RTL) $(SDC) tools/synth.tcl; \
+$(SYNTH_DIR)/inputs.sha256: synth-sum $(SDC) $(if $(STEPPING_SRC),$(STEPPING_SRC)/files.f)
+	$(call synth_stamp,sha256sum $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(SDC) tools/synth.tcl; \
 		echo MIRROR_DEPTH=$(MIRROR_DEPTH); $(SYNTH_TOOL) --version)
 
 # the choices of the base's build guide the synthesis of a revision (tools/eco.mk)
@@ -54,7 +57,7 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/choices.txt &: $(SYNTH_DIR)/inputs.sha256
 equivalence: $(SYNTH_DIR)/$(EQ_DIR)/passed
 
 $(SYNTH_DIR)/$(EQ_DIR)/inputs.sha256: synth-sum | $(EQ_NETLIST) $(SYNTH_NETLIST)
-	$(call synth_stamp,sha256sum $(EQ_NETLIST) rtl/files.f $(SYNTH_RTL) tools/eqcheck.yaml; \
+	$(call synth_stamp,sha256sum $(EQ_NETLIST) $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) tools/eqcheck.yaml; \
 		echo MIRROR_DEPTH=$(MIRROR_DEPTH); $(SYNTH_TOOL) --version; $(EQCHECK_TOOL) --version)
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
