@@ -195,6 +195,63 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+# the clock gate of each macro, where it has one: the first gate cell up the macro's clock net,
+# through the tree's buffers and inverters
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach candidate [$net getITerms] {
+        if {[$candidate getIoType] eq "OUTPUT"} { return $candidate }
+    }
+    return ""
+}
+proc clock_gate_of {iterm} {
+    set stages {}
+    for {set step 0} {$step < 8} {incr step} {
+        set driver [driver_of $iterm]
+        if {$driver eq ""} { return [list "" $stages] }
+        set instance [$driver getInst]
+        set master [[$instance getMaster] getName]
+        if {[string match ICG* $master]} { return [list $instance $stages] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [list "" $stages] }
+        lappend stages [$instance getName]
+        set iterm [$instance findITerm A]
+        if {$iterm eq "NULL"} { return [list "" $stages] }
+    }
+    return [list "" $stages]
+}
+proc microns {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+set gate_rows {}
+foreach row $rows {
+    lassign $row name instance master clocks slew arrival
+    set iterm [sta::sta_to_db_pin [dict get $macro_pins $name]]
+    lassign [clock_gate_of $iterm] gate stages
+    if {$gate eq ""} continue
+    set gate_name [$gate getName]
+    set clock_pin [get_pins $gate_name/CLK]
+    set output_pin [get_pins $gate_name/GCLK]
+    lassign [clock_arrival $clock_pin] gate_clocks gate_arrival
+    if {$gate_arrival eq ""} { error "$gate_name/CLK has no clock arrival" }
+    set output_vertex [lindex [$output_pin vertices] 0]
+    set output_slew [expr {max([$output_vertex slew rise max], [$output_vertex slew fall max])}]
+    set clock_vertex [lindex [$clock_pin vertices] 0]
+    set input_slew [expr {max([$clock_vertex slew rise max], [$clock_vertex slew fall max])}]
+    set gate_cell [[$gate getMaster] getName]
+    set gate_file [get_property [[[get_cells $gate_name] liberty_cell] liberty_library] filename]
+    foreach pin_name {GCLK CLK} {
+        set key [list $gate_file $gate_cell $pin_name]
+        if {![dict exists $limits $key]} { dict set limits $key [liberty_slew_limit {*}$key] }
+    }
+    set gate_box [[$gate findITerm GCLK] getBBox]
+    set pin_box [$iterm getBBox]
+    set distance [expr {[microns [expr {abs([$gate_box xCenter] - [$pin_box xCenter]) + abs([$gate_box yCenter] - [$pin_box yCenter])}]]}]
+    lassign [$gate getLocation] gate_x gate_y
+    lappend gate_rows [list $instance $gate_name $gate_cell [microns $gate_x] [microns $gate_y] $distance [llength $stages] \
+                           $gate_arrival [expr {$arrival - $gate_arrival}] $input_slew [dict get $limits [list $gate_file $gate_cell CLK]] \
+                           $output_slew [dict get $limits [list $gate_file $gate_cell GCLK]]]
+}
+
 # table
 set lines [list "macro clock pins of $::env(MACRO_CLOCKS_RUN) at SS, times in ps" ""]
 set format "%-26s %-16s %-6s %8s %8s %8s %8s"
@@ -205,6 +262,21 @@ foreach row $rows {
                        [format %.2f [ps $limit]] [format %+.2f [ps [expr {$limit - $slew}]]]]
 }
 lappend lines ""
+
+if {[llength $gate_rows]} {
+    lappend lines "clock gates of the macros: place of the cell (um), Manhattan distance from its output to the macro's clock pin (um),"
+    lappend lines "buffers between them, arrival at the gate's clock pin, delay from there to the macro's pin, and the gate's slews"
+    lappend lines "at its clock input and output against its own limits (ps)" ""
+    set format "%-26s %-28s %-20s %8s %8s %6s %4s %8s %7s %7s %7s %7s %7s"
+    lappend lines [format $format macro gate cell x y dist bufs arrival stage "in" limit out limit]
+    foreach row $gate_rows {
+        lassign $row instance gate_name gate_cell x y distance buffers gate_arrival stage input_slew input_limit output_slew output_limit
+        lappend lines [format $format $instance $gate_name $gate_cell [format %.2f $x] [format %.2f $y] [format %.1f $distance] \
+                           $buffers [format %.2f [ps $gate_arrival]] [format %.2f [ps $stage]] [format %.2f [ps $input_slew]] \
+                           [format %.0f [ps $input_limit]] [format %.2f [ps $output_slew]] [format %.0f [ps $output_limit]]]
+    }
+    lappend lines ""
+}
 
 # summary
 lassign [lindex [lsort -real -decreasing -index 4 $rows] 0] name instance master clocks slew arrival limit
@@ -219,6 +291,21 @@ dict for {group arrivals} $groups {
     set high [tcl::mathfunc::max {*}$arrivals]
     lappend summary [format "arrival of %s (%d): min %.2f ps, max %.2f ps, spread %.2f ps" \
                          $group [llength $arrivals] [ps $low] [ps $high] [ps [expr {$high - $low}]]]
+}
+
+if {[llength $gate_rows]} {
+    set worst_input [tcl::mathfunc::min {*}[lmap row $gate_rows { expr {[lindex $row 10] - [lindex $row 9]} }]]
+    set worst_output [tcl::mathfunc::min {*}[lmap row $gate_rows { expr {[lindex $row 12] - [lindex $row 11]} }]]
+    set stages [lmap row $gate_rows { lindex $row 8 }]
+    lappend summary [format "macro gates: %d of %d macros, stage delay %.2f to %.2f ps, least slack to the gates' slew limits %+.2f ps in, %+.2f ps out" \
+                         [llength $gate_rows] [llength $rows] [ps [tcl::mathfunc::min {*}$stages]] [ps [tcl::mathfunc::max {*}$stages]] \
+                         [ps $worst_input] [ps $worst_output]]
+    set metadata_stages [lmap row $gate_rows { if {[string match *u_meta* [lindex $row 0]]} { lindex $row 8 } else continue }]
+    if {[llength $metadata_stages]} {
+        set largest [tcl::mathfunc::max {*}$metadata_stages]
+        lappend summary [format "metadata gates on the loop's uncommon clock paths: stage delay up to %.2f ps, so at 5%% on each side up to %.2f ps of OCV a loop path" \
+                             [ps $largest] [ps [expr {2 * 0.05 * $largest}]]]
+    }
 }
 
 # report

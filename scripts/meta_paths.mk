@@ -1,0 +1,13 @@
+# paths launched by the metadata read data in a sign-off run, against the stop term's reserve
+META_PATHS_SDC ?= constraints/func.sdc constraints/wpq.sdc
+meta_paths_report = $(dir $(patsubst %/,%,$(1)))meta-paths-$(notdir $(patsubst %/,%,$(1))).rpt
+
+.PHONY: meta-paths
+meta-paths: $(call meta_paths_report,$(SIGNOFF_RUN))
+	@sed -n '/^endpoints/,/^least slack/p' $<
+
+# the report is kept beside the run folder, because sign-off empties that folder when it starts
+$(call meta_paths_report,$(SIGNOFF_RUN)): scripts/meta_paths.tcl $(META_PATHS_SDC) $(addprefix $(SIGNOFF_RUN)/,layout/final.odb \
+		parasitics/SS.spef timing/func/SS/sta.tcl timing/func/SS/sta.tsv)
+	@META_PATHS_RUN=$(SIGNOFF_RUN) META_PATHS_REPORT=$@ META_PATHS_SDC="$(META_PATHS_SDC)" openroad -no_splash -threads 2 -exit \
+		scripts/meta_paths.tcl > $(basename $@).log 2>&1 || { rm -f $@; tail -n 5 $(basename $@).log; exit 1; }
