@@ -308,8 +308,21 @@ if {[llength $gate_rows]} {
     }
 }
 
+# with gates expected, every macro has its own and each gate keeps its slew limits
+set gate_failure ""
+if {[info exists ::env(MACRO_GATES)] && $::env(MACRO_GATES) ne ""} {
+    set gate_names [lsort -unique [lmap row $gate_rows { lindex $row 1 }]]
+    if {[llength $gate_names] != $::env(MACRO_GATES) || [llength $gate_rows] != [llength $rows]} {
+        set gate_failure "[llength $gate_rows] macros behind [llength $gate_names] gates, not $::env(MACRO_GATES) macros behind a gate of their own"
+    } elseif {[llength $gate_rows] && ($worst_input < 0 || $worst_output < 0)} {
+        set gate_failure "a gate's slew is over its limit"
+    }
+    lappend summary [expr {$gate_failure eq "" ? "macro gates: PASS" : "macro gates: FAIL, $gate_failure"}]
+}
+
 # report
 set channel [open $report_file w]
 puts $channel [join [concat $lines $summary] \n]
 close $channel
 puts [join $summary \n]
+if {$gate_failure ne ""} { error $gate_failure }

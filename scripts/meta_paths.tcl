@@ -68,6 +68,7 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 
 set_cmd_units -time ns -capacitance fF -resistance kohm
 set reserve_ps 48.0
+if {[info exists ::env(META_PATHS_RESERVE)]} { set reserve_ps $::env(META_PATHS_RESERVE) }
 
 # every path launched by the metadata read data, worst by endpoint
 set starts [get_pins {u_bank*.u_meta.u_macro/clk}]
