@@ -1,0 +1,30 @@
+# hand-made mutants of stepping B0's change on the base's copy of the sources, each run by one
+# bench run: a metadata gate's enable without one of its sources must fire the macro gate's
+# assertion, and a data or index macro's ce without one of its terms must fail the bench's checks
+B0_MUTANT_SRC := build/b0/src
+B0_MUTANT_DIR := build/b0/mutants
+B0_MUTANTS = python3 scripts/a1_mutants.py --design design_b0.json --limits signoff/wpq_b0.limits.toml \
+	--label b0_mutants --jobs 4
+
+.PHONY: b0-mutants b0-mutants-bad
+
+b0-mutants: b0-sources
+	$(B0_MUTANTS) tests/cases/b0_mutants/mutants.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/caught
+
+# the mutant check must report an unchanged copy as a survivor, and a mutant that the bench's
+# checks catch as caught by another failure than the assertion stated for it
+b0-mutants-bad: b0-sources
+	@mkdir -p $(B0_MUTANT_DIR)
+	@if $(B0_MUTANTS) tests/cases/b0_mutants/no_change.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/bad \
+		> $(B0_MUTANT_DIR)/no_change.log 2>&1; then \
+		cat $(B0_MUTANT_DIR)/no_change.log; echo "b0-mutants-bad: an unchanged design passed as caught"; exit 1; fi
+	@cat $(B0_MUTANT_DIR)/no_change.log
+	@grep -q "^b0_mutants: no_change (rtl/log_bank.sv, run hazards): survived$$" $(B0_MUTANT_DIR)/no_change.log || \
+		{ echo "b0-mutants-bad: the unchanged design was not reported as a survivor"; exit 1; }
+	@if $(B0_MUTANTS) tests/cases/b0_mutants/wrong_catch.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/bad \
+		> $(B0_MUTANT_DIR)/wrong_catch.log 2>&1; then \
+		cat $(B0_MUTANT_DIR)/wrong_catch.log; echo "b0-mutants-bad: a mutant passed as caught by an assertion that did not fire"; exit 1; fi
+	@cat $(B0_MUTANT_DIR)/wrong_catch.log
+	@grep -q "^b0_mutants: data_no_req_as_assertion: caught by check, not by an assertion$$" $(B0_MUTANT_DIR)/wrong_catch.log || \
+		{ echo "b0-mutants-bad: the mutant was not reported as caught by another failure"; exit 1; }
+	@echo "b0-mutants-bad: refused as it should be"
