@@ -209,27 +209,55 @@ check-targets-compact-bad: build/flow/1_floorplan.def build/flow/3_place.def
 	@grep -q "^FAIL utilization: .*, target 65%" $(FLOW_DIR)/check_targets_compact_bad.log
 	@echo "check-targets-compact-bad: refused as it should be"
 
-# landing checks: function of both revisions and of the A1 poison revision, whose sources
-# hold both patches, the flow through placement, equivalence of the placed netlist,
-# constraints and taps on the placed layout, and the floorplan targets;
-# the derivative synthesizes the 900 MHz rtl with the 900 MHz constraints, so the landing
-# checks place that netlist rather than synthesize it again
+# landing checks: function of both revisions and of the A1 and B0 poison revisions, whose
+# sources hold all their patches, the flow through placement, equivalence of the placed
+# netlist, constraints and taps on the placed layout, and the floorplan targets; the
+# derivative synthesizes the 900 MHz rtl with the 900 MHz constraints, so the landing checks
+# place that netlist rather than synthesize it again
 CI_OUT ?= build/ci
 
+# the groups share no folder, so they run side by side; the compact derivative places the
+# 900 MHz netlist and reads its floorplan, so it follows that group
+CI_JOBS ?= 4
+CI_GROUPS := ci-function ci-revisions ci-900 ci-1ghz ci-compact ci-b0 ci-proofs
+
+.PHONY: ci $(CI_GROUPS)
+
 ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_GROUPS)
+	@echo "ci: all landing checks passed"
+
+ci-function:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-revisions:
 	$(MAKE) poison-sources
 	signoff run signoff/wpq_poison.toml --only design,bench --out $(CI_OUT)/poison
 	$(MAKE) a1-sources
 	signoff run signoff/wpq_poison_a1.toml --only design,bench --out $(CI_OUT)/poison-a1
+
+ci-900:
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/3_place.v EQ_NAME=place
 	signoff run signoff/wpq.toml --early $(FLOW_DIR)/3_place.def --out $(CI_OUT)/early
+
+ci-1ghz:
 	$(call grade_make,1ghz) place check-floorplan
 	signoff run signoff/wpq_1ghz.toml --early build/1ghz/flow/3_place.def --out $(CI_OUT)/early-1ghz
+
+ci-compact: ci-900
 	$(call grade_make,compact) place check-floorplan check-floorplan-compact-bad check-targets-compact-bad \
 		NETLIST=build/synth/wpq.v
 	signoff run signoff/wpq_compact.toml --early build/compact/flow/3_place.def --out $(CI_OUT)/early-compact
+
+# stepping B0: design and bench of the revision's copy (poison, A1 and B0 patches), and the
+# base's placement with the early check
+ci-b0:
+	$(MAKE) b0-sources
+	signoff run signoff/wpq_poison_b0.toml --only design,bench --out $(CI_OUT)/poison-b0
+	$(call grade_make,b0) place check-floorplan
+	signoff run signoff/wpq_b0.toml --early build/b0/flow/3_place.def --out $(CI_OUT)/early-b0
+
+ci-proofs:
 	$(MAKE) proof-reg-mutant-relation proof-reg-mutant-bad proof-crossing-env-bad
-	@echo "ci: all landing checks passed"
