@@ -25,4 +25,28 @@ endif
 # both levels of the stepping, each against the routed 900 MHz base that its drop-in table names
 signoff-b0:
 	$(call grade_make,900mhz) level-views
-	$(call grade_make,b0) signoff-levels
+	status=0; $(call grade_make,b0) signoff-levels || status=1; $(MAKE) check-own-b0 || status=1; exit $$status
+
+# power by group of both B0 levels beside A0's, each from a sign-off run on the workload
+B0_A0_POWER := $(B0_DIR)/a0-power
+
+.PHONY: b0-power-groups check-own-b0
+
+$(B0_A0_POWER)/report.json: build/flow/final.def
+	signoff run signoff/wpq.toml --only power --out $(B0_A0_POWER) > $(B0_DIR)/a0-power.log 2>&1 || \
+		{ tail -5 $(B0_DIR)/a0-power.log; exit 1; }
+
+b0-power-groups: $(B0_A0_POWER)/report.json
+	python3 scripts/power_groups.py $(B0_A0_POWER) build/signoff/wpq_b0 build/signoff/wpq_poison_b0 \
+		--names wpq,wpq_b0,wpq_poison_b0
+
+# the stepping's own checks on the sign-off runs of both levels: macro clocks and gates, the
+# paths from the metadata read data, equivalence of the routed base, power by group, the
+# enables' duty, the mutants and the own enable check, each with its bad case
+check-own-b0:
+	status=0; \
+	$(MAKE) macro-clocks macro-clocks-bad meta-paths meta-paths-bad SIGNOFF_RUN=build/signoff/wpq_b0 MACRO_GATES=22 || status=1; \
+	$(MAKE) macro-clocks meta-paths SIGNOFF_RUN=build/signoff/wpq_poison_b0 MACRO_GATES=22 || status=1; \
+	$(b0_make) equivalence EQ_NETLIST=$(B0_DIR)/flow/final.v EQ_NAME=final || status=1; \
+	$(MAKE) b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad || status=1; \
+	exit $$status

@@ -8,8 +8,21 @@ B0_MUTANTS = python3 scripts/a1_mutants.py --design design_b0.json --limits sign
 
 .PHONY: b0-mutants b0-mutants-bad
 
+# a mutant that the bench lets through counts as caught only where the own enable check is
+# shown to catch it (b0-enable-check-bad, tools/b0_checks.mk)
 b0-mutants: b0-sources
-	$(B0_MUTANTS) tests/cases/b0_mutants/mutants.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/caught
+	@mkdir -p $(B0_MUTANT_DIR)
+	@$(B0_MUTANTS) tests/cases/b0_mutants/mutants.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/caught \
+		> $(B0_MUTANT_DIR)/bench.log 2>&1; status=$$?; cat $(B0_MUTANT_DIR)/bench.log; \
+	if [ $$status -eq 0 ]; then grep -q "^b0_mutants: all [0-9]* caught" $(B0_MUTANT_DIR)/bench.log || \
+		{ echo "b0-mutants: no verdict from the mutant run"; exit 1; }; exit 0; fi; \
+	survivors=$$(sed -n 's/^b0_mutants: [0-9]* of [0-9]* survived: //p' $(B0_MUTANT_DIR)/bench.log | tr -d ',' | tr ' ' '\n' | sort | xargs); \
+	test -n "$$survivors" || { echo "b0-mutants: the mutant run failed without a list of survivors"; exit 1; }; \
+	expected=$$(echo $(B0_CHECKS_SURVIVORS) | tr ' ' '\n' | sort | xargs); \
+	test "$$survivors" = "$$expected" || \
+		{ echo "b0-mutants: the bench lets through '$$survivors', the own check is shown on '$$expected'"; exit 1; }; \
+	echo "b0-mutants: the bench lets through $$survivors; each must be caught by the own enable check"
+	@$(MAKE) --no-print-directory b0-enable-check-bad
 
 # the mutant check must report an unchanged copy as a survivor, and a mutant that the bench's
 # checks catch as caught by another failure than the assertion stated for it
