@@ -295,7 +295,7 @@ proc scan_next {net} {
         lappend found [list flop $inst]
       } elseif {$pin eq "D" && [string match DLL* $master]} {
         lappend found [list latch $inst]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

@@ -59,7 +59,7 @@ proc kind {cell} {
   switch -glob $cell {
     SDFH* {return flop}
     DLL* - DHL* {return latch}
-    INV* {return inverter}
+    INV* - CKINV* {return inverter}
     BUF* - HB* {return buffer}
   }
   return other

@@ -13,6 +13,9 @@ module b0_enable_checks;
   logic [BANKS-1:0]     walk_data_sel;
   logic [BANKS-1:0]     write_data_req;
   logic [BANKS-1:0]     read_data_req;
+  logic [BANKS-1:0]     meta_enable;
+  logic [BANKS-1:0]     meta_access;
+  logic                 walk_in_progress;
   logic [63:0]          merge_take;
   logic [1:0]           merge_bank;
   logic                 init_done;
@@ -22,13 +25,17 @@ module b0_enable_checks;
   assign merge_take = `B0_CHECKS_DUT.u_walk.merge_take;
   assign merge_bank = `B0_CHECKS_DUT.u_walk.merge_bank;
   assign init_done = `B0_CHECKS_DUT.u_index.init_done;
+  assign walk_in_progress = `B0_CHECKS_DUT.u_walk.probe_valid;
 
 `define B0_CHECKS_BANK(B, INST) \
   assign data_enable[B] = {`B0_CHECKS_DUT.INST.u_data3_gate.enable, `B0_CHECKS_DUT.INST.u_data2_gate.enable, \
                            `B0_CHECKS_DUT.INST.u_data1_gate.enable, `B0_CHECKS_DUT.INST.u_data0_gate.enable}; \
   assign walk_data_sel[B] = `B0_CHECKS_DUT.INST.walk_data_sel; \
   assign write_data_req[B] = `B0_CHECKS_DUT.INST.write_data_req; \
-  assign read_data_req[B] = `B0_CHECKS_DUT.INST.read_data_req;
+  assign read_data_req[B] = `B0_CHECKS_DUT.INST.read_data_req; \
+  assign meta_enable[B] = `B0_CHECKS_DUT.INST.u_meta_gate.enable; \
+  assign meta_access[B] = `B0_CHECKS_DUT.INST.walk_start_sel | `B0_CHECKS_DUT.INST.write_meta_req | \
+                          `B0_CHECKS_DUT.INST.read_meta_req;
 
   `B0_CHECKS_BANK(0, u_bank0)
   `B0_CHECKS_BANK(1, u_bank1)
@@ -62,6 +69,30 @@ module b0_enable_checks;
         walk_alone = walk_data_sel[b] === 1'b1 && write_data_req[b] !== 1'b1 && read_data_req[b] !== 1'b1;
         pending[b][q] = walk_alone && data_enable[b][q] === 1'b1;
         if (walk_alone && data_enable[b][q] === 1'b0) reads_skipped++;
+      end
+    end
+  end
+
+  // a gate stays shut in a cycle in which its macro cannot be accessed: no walk in progress,
+  // no walk starting in the bank and no request to it, and no data request or walk read
+  longint unsigned idle_checked = 0;
+  longint unsigned idle_failed = 0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (walk_in_progress === 1'b0 && meta_access[b] === 1'b0) begin
+        idle_checked++;
+        if (meta_enable[b] !== 1'b0) begin
+          idle_failed++;
+          $error("b0_enable_checks: metadata gate of u_bank%0d open in a cycle without a walk or a request", b);
+        end
+      end
+      if (walk_data_sel[b] === 1'b0 && write_data_req[b] === 1'b0 && read_data_req[b] === 1'b0) begin
+        idle_checked++;
+        if (data_enable[b] !== '0) begin
+          idle_failed++;
+          $error("b0_enable_checks: data gates of u_bank%0d open (%b) in a cycle without a walk read or a request", b, data_enable[b]);
+        end
       end
     end
   end
@@ -109,8 +140,10 @@ module b0_enable_checks;
   final begin
     $display("B0CHECK walk_reads checked %0d failed %0d skipped %0d", reads_checked, reads_failed, reads_skipped);
     $display("B0CHECK index_clears checked %0d failed %0d", clears_checked, clears_failed);
+    $display("B0CHECK idle_gates checked %0d failed %0d", idle_checked, idle_failed);
     if (reads_checked == 0) $error("b0_enable_checks: no walk read of a data macro was checked");
     if (clears_checked == 0) $error("b0_enable_checks: init_done never rose, so no index clear was checked");
+    if (idle_checked == 0) $error("b0_enable_checks: no cycle without an access was checked");
   end
 
 endmodule
