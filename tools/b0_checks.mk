@@ -10,10 +10,11 @@ B0_CHECKS_MUTANTS := tests/cases/b0_mutants/mutants.txt
 B0_CHECKS_POPPY := poppy sim -nospecify --threads $(B0_CHECKS_THREADS) --seed 1 --top wpq_tb --top b0_enable_checks
 
 # each survivor, the check that must catch it and the start of that check's message
-B0_CHECKS_SURVIVORS := data_walk_no_quarter index0_no_init index1_no_init
+B0_CHECKS_SURVIVORS := data_walk_no_quarter index0_no_init index1_no_init meta_enable_always
 b0_checks_data_walk_no_quarter := walk read check|walk read of u_bank
 b0_checks_index0_no_init := index clear check|index macro u_index0 not cleared
 b0_checks_index1_no_init := index clear check|index macro u_index1 not cleared
+b0_checks_meta_enable_always := idle gate check|metadata gate of u_bank. open
 
 .PHONY: b0-enable-check b0-enable-check-bad
 
@@ -45,7 +46,7 @@ b0_checks_good = echo "b0-enable-check: run $(1)"; \
 		echo "b0-enable-check: run $(1) failed"; exit 1; fi; \
 	grep -q "^BENCH PASS$$" $(B0_CHECKS_DIR)/$(1).log && ! grep -q "BENCH FAIL" $(B0_CHECKS_DIR)/$(1).log || \
 		{ tail -5 $(B0_CHECKS_DIR)/$(1).log; echo "b0-enable-check: run $(1) did not pass the bench"; exit 1; }; \
-	for count in walk_reads index_clears; do \
+	for count in walk_reads index_clears idle_gates; do \
 		line=$$(grep "^B0CHECK $$count " $(B0_CHECKS_DIR)/$(1).log); \
 		echo "$$line" | grep -Eq "^B0CHECK $$count checked [1-9][0-9]* failed 0( |$$)" || \
 			{ echo "b0-enable-check: run $(1): no count of $$count with a check and no failure: '$$line'"; exit 1; }; \
