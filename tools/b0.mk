@@ -67,7 +67,7 @@ B0_POISON_POWER := $(B0_DIR)/poison-power
 
 $(B0_POISON_POWER)/wpq_poison_b0.toml: signoff/wpq_poison_b0.toml signoff/wpq_poison_b0.limits.toml
 	@mkdir -p $(@D)
-	{ echo 'name = "wpq_poison_b0"'; grep '^design = ' signoff/wpq_poison_b0.toml; \
+	{ echo 'name = "wpq_poison_b0_workload"'; grep '^design = ' signoff/wpq_poison_b0.toml; \
 	  grep -v '^include' signoff/wpq_poison_b0.limits.toml | \
 		sed 's/^workload = "test=workload"$$/workload = "test=workload,poison"/'; \
 	  grep -v '^include\|^design = \|^\[power\]$$\|^workload = ' signoff/wpq_poison_b0.toml; } > $@
@@ -80,7 +80,8 @@ b0_power_goal = python3 -c "import json, sys; value = json.load(open('$(B0_POISO
 
 b0-poison-power: $(B0_POISON_POWER)/wpq_poison_b0.toml
 	signoff run $< --only power --out $(B0_POISON_POWER)/run > $(B0_POISON_POWER)/run.log 2>&1; \
-		grep -E "^(PASS|FAIL|ERROR) +power|^figures" $(B0_POISON_POWER)/run.log
+		grep -E "^(PASS|FAIL|ERROR) +power|^figures" $(B0_POISON_POWER)/run.log; \
+		grep -q "^PASS  power" $(B0_POISON_POWER)/run.log
 	@$(call b0_power_goal,$(B0_POWER_GOAL))
 
 # the comparison must refuse the same figure against a goal of 50 mW
