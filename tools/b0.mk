@@ -58,7 +58,7 @@ check-own-b0:
 	$(MAKE) b0-boundary a1-boundary-bad b0-poison-power b0-poison-power-bad b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad || status=1; \
 	exit $$status
 
-# the revision's power on its own workload run: the locked limits name the base's run
+# the revision's power and static drop on its own workload run: the locked limits name the base's run
 # (test=workload), which the revision's bench does not have, since each of its runs carries
 # +poison for the revision's reference model; the configuration is the level's with that run
 B0_POISON_POWER := $(B0_DIR)/poison-power
@@ -79,9 +79,9 @@ b0_power_goal = python3 -c "import json, sys; value = json.load(open('$(B0_POISO
 	print(f'b0-poison-power: {value:.2f} mW on test=workload,poison, goal $(1) mW'); sys.exit(value > $(1))"
 
 b0-poison-power: $(B0_POISON_POWER)/wpq_poison_b0.toml
-	signoff run $< --only power --out $(B0_POISON_POWER)/run > $(B0_POISON_POWER)/run.log 2>&1; \
-		grep -E "^(PASS|FAIL|ERROR) +power|^figures" $(B0_POISON_POWER)/run.log; \
-		grep -q "^PASS  power" $(B0_POISON_POWER)/run.log
+	signoff run $< --only power,ir --out $(B0_POISON_POWER)/run > $(B0_POISON_POWER)/run.log 2>&1; \
+		grep -E "^(PASS|FAIL|ERROR) +(power|ir)|^figures" $(B0_POISON_POWER)/run.log; \
+		grep -q "^PASS  power" $(B0_POISON_POWER)/run.log && grep -q "^PASS  ir" $(B0_POISON_POWER)/run.log
 	@$(call b0_power_goal,$(B0_POWER_GOAL))
 
 # the comparison must refuse the same figure against a goal of 50 mW
