@@ -344,3 +344,109 @@ runs that cover them are listed below, numbered on from the table above.
      - The leg table of the A1 record (length, driver, load, slew at SS),
        the stage's refusal of the poison patch, sign-off ``electrical``,
        ``frozen`` and ``equiv`` of both A1 levels
+
+B0 power stepping
+-----------------
+
+The plan of stepping B0 (*Specification*, section B0 power stepping) was
+checked in the same way before its limits were fixed, against the
+released RTL, constraints and run records and the kit's Liberty files. No
+flow or simulation was run for this check. The faults and the runs that
+cover them are listed below, numbered on from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - The plan made the gate the macro's leaf driver, and ``clock_gate``
+       fixes an ICGx1. At the macro's 25 fF clock pin an ICGx1 gives about
+       180 ps of delay and 357 ps of slew at SS before any wire, against
+       the macro's 227 ps limit and the 27 to 29 ps of the A0 leaves, so
+       the slew check fails on all 22 macros.
+     - High
+     - The gate is a node of the tree, not its leaf driver. The macro
+       gates have a wrapper of their own (``macro_gate``, with
+       ``ICGx4_ASAP7_75t_L``), the tree may add buffers after the gate,
+       and the pin's slew limit and the gate's own transition limit are
+       met at SS.
+     - Slew and arrival at each macro clock pin with each gate's place
+       (``make macro-clocks``), sign-off ``electrical`` of ``wpq_b0`` and
+       ``wpq_poison_b0``
+   * - 29
+     - The plan took later macro clocks as a gain for setup, while the
+       55.6 ps skew target covers the macro pins. In the A0 base the macros arrive at
+       311.5 to 333.2 ps and the registers at 299.6 to 344.7 ps, so the
+       latest macro has about 22 ps of room against about 66 ps for one
+       gate stage. Every path that a macro launches loses the lateness,
+       including the stop logic's register endpoints
+       (``u_walk.probe_ptr``, ``probe_valid``, the merge's take and the
+       revision's poison flag), which lie outside the loop group and its
+       48 ps reserve. A gate per metadata macro also puts two gates on the
+       uncommon clock path of each loop path, where the A0 pairs share a
+       leaf.
+     - High
+     - The tree balances the gated macro pins with the registers and takes
+       the gate's delay out ahead of the gate. The 48 ps reserve holds on
+       every path launched by the metadata read data. One gate may serve a
+       metadata pair, judged by the loop's slack and by the power.
+     - Skew and macro arrivals (``make macro-clocks``), the paths from the
+       metadata read data to every endpoint in both revisions
+       (``make meta-paths``), sign-off ``slack`` of both B0 levels
+   * - 30
+     - The power estimate left out the macros' input-pin energy (2.1 mW,
+       which gating does not remove) and put the index macros at half
+       duty, while each append reads and writes the index and each lookup
+       reads it (about 82%). Corrected, the gates alone give about
+       114.3 mW at 80% metadata duty and 115.3 mW at 90%, so the 115 mW
+       target is met by less than 1 mW or missed.
+     - High
+     - The estimate is restated with those terms, and the duty of each
+       enable is measured on the A1 workload trace before layout. The
+       metadata start term is taken per bank from the index read. A data
+       macro is read only when the probe matches and still has bytes to
+       give in that macro's quarter, a lever planned from the start.
+     - Duty of each enable on the workload trace with each lever's gain
+       (``make b0-duty``), sign-off ``power`` and ``goals`` of both B0
+       levels, with the power split by group for A0 and B0
+   * - 31
+     - The plan let B0 edit the sources in place. Every released level builds
+       from ``rtl/``, so the gates and the new ``ID`` would reach all eight
+       released databases, and the A1 patch, which changes lines that B0
+       carries, would no longer apply.
+     - High
+     - B0 is a patch in ``eco/b0/``, applied to a copy of the sources after
+       the A1 patch, and after the poison and A1 patches for the revision.
+     - Checksums of the eight released levels' databases in the release
+       record of 1.4
+   * - 32
+     - The enable checks were planned in the testbench, which is locked,
+       has no hierarchical references and also runs on netlists whose
+       internal names differ. For the data and index macros the enable is
+       ``ce`` itself, so a mutant of their sources can never fire such a
+       check.
+     - Medium
+     - The check that ``ce`` implies the enable stands in the RTL of
+       ``macro_gate`` and runs in the RTL simulations, and the netlists are
+       proved equivalent to the RTL. A mutant that drops a source of a
+       metadata enable must fire it. Mutants of the data and index ``ce``
+       sources must be caught by the testbench's functional checks.
+     - Mutants of each kind of enable with the run that catches each
+       (``make b0-mutants``, with its bad case ``make b0-mutants-bad``),
+       equivalence of both B0 netlists with their RTL (sign-off ``equiv``
+       of both B0 levels)
+
+The same check found these sound: every macro access is covered by its
+planned enable, the poison patch adds no term to a gate enable, and the
+design never relied on macro read data changing in a cycle without an
+access, so read data that holds while its clock is gated does no harm.
+Replay, power fail, index initialization, scan shift, the ``ID`` encoding
+and static IR drop, which takes the limits' macro figures, were found
+sound as well. Two points were left unchecked: how clock tree synthesis
+treats a gated net with a single sink, and the exact A0 slack of the paths
+from the macros to registers.

@@ -17,7 +17,9 @@ The block ships in two speed grades, with ``clk`` at 900 MHz (1.111 ns)
 and at 1 GHz (1.000 ns), and as a compact derivative of the 900 MHz
 block in a smaller outline, each in two revisions. The 900 MHz block also
 comes in stepping A1 of both revisions, a metal-only change of its
-released stepping A0 (`Stepping A1`_). The poison revision is
+released stepping A0 (`Stepping A1`_), and in stepping B0 of both
+revisions, a new layout with the SRAM macro clocks gated (`Stepping
+B0`_). The poison revision is
 a functional ECO on the routed base of its grade or derivative
 (*Specification*, section Poison revision). The four levels of the two
 grades have the same outline, pin shapes and order, supply pins, power
@@ -42,6 +44,9 @@ Compact  Poison      ``wpq_compact_poison``  ``build/compact/eco/poison/flow/vie
                                                                                        host output
 900 MHz  Base A1     ``wpq_a1``              ``build/a1/flow/views/``                  Tied to 0, no timing arc
 900 MHz  Poison A1   ``wpq_poison_a1``       ``build/a1/poison/flow/views/``           Registered, timed as a
+                                                                                       host output
+900 MHz  Base B0     ``wpq_b0``              ``build/b0/flow/views/``                  Tied to 0, no timing arc
+900 MHz  Poison B0   ``wpq_poison_b0``       ``build/b0/eco/poison/flow/views/``       Registered, timed as a
                                                                                        host output
 =======  ==========  ======================  ========================================  ===========================
 
@@ -313,6 +318,50 @@ the A0 views needs the A1 Liberty and SPEF, since the changed nets add
 load and delay on paths inside the block, although no port's budget
 changes.
 
+Stepping B0
+-----------
+
+Stepping B0 of the 900 MHz block, ``wpq_b0`` and ``wpq_poison_b0``, is a
+new synthesis and layout of the A1 function in which each SRAM macro is
+clocked through a clock gate of its own, open only in cycles in which the
+macro may be accessed. It is a drop-in for A0 and A1: the outline, the pin
+shapes and their order, the supply straps and the free M7 tracks are
+those of A0. ``ID`` reads ``0x57505111`` (*Interface*, section Registers),
+and nothing else changes at the ports or in the registers.
+
+==========================  ================================================
+Item                        B0 against A0
+==========================  ================================================
+Pins and outline            The same: all 2,499 pins of the abstract with
+                            their shapes, and the outline and site
+                            (``make b0-boundary``, both revisions)
+Abstract obstructions       M2 to M6 and the implant layers differ inside
+                            the block, as from any new layout; M1, M7, M8
+                            and M9 the same
+Supply straps, free M7      The same
+tracks
+Clock tree                  New. Each macro clock pin is driven by its gate
+                            (through one clock buffer where the pin lies up
+                            a channel). The macros still arrive inside the
+                            registers' window: 341.2 to 362.0 ps at SS,
+                            against 331.0 to 359.7 ps for the registers
+                            (A0: 311.7 to 334.5 and 300.1 to 331.3 ps)
+``ID``                      ``0x57505111`` (A0 ``0x57505101``, A1
+                            ``0x57505102``)
+Power on the workload       103.5 mW in both revisions (est.), against
+                            141.1 mW at A0
+Static drop, worst rail     0.79% (5.5 mV, est., base)
+Timing and parasitic views  New: Liberty and SPEF of both corners and modes,
+                            the routed netlist and the GDS; the SDC is the
+                            same
+==========================  ================================================
+
+The clock tree of B0 is about 30 ps deeper than A0's, so a top that
+balances its registers against the block's port registers must take the
+insertion delay from the B0 views, as for a change of grade. The gates'
+test enable is ``scan_en``, so every macro is clocked during shift, as in
+A0. The figures are from the B0 run record (``runs/16_b0_stepping.rst``).
+
 What the integrator provides
 ----------------------------
 
@@ -334,10 +383,11 @@ What the integrator provides
 Hand-off views
 --------------
 
-``make views`` builds the views of all six levels, each into the
+``make views`` builds the views of all ten levels, each into the
 ``views/`` folder of its routed database (`Grades and revisions`_), and
-``make views-900mhz``, ``make views-1ghz`` or ``make views-compact`` those
-of one grade or of the derivative.
+``make views-900mhz``, ``make views-1ghz``, ``make views-compact``,
+``make views-b0`` or ``make a1-views`` those of one grade, the derivative
+or a stepping.
 
 ======================================  =====================================
 View                                    Contents

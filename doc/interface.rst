@@ -168,9 +168,9 @@ retries come 16 cycles apart. A host that takes one response cycle in
 three while it offers a lookup every cycle can hold an acknowledgement
 back until the lookups stop.
 
-In stepping A1, an acknowledgement that has waited 8 cycles takes the
-response link ahead of lookup responses and keeps that priority until it
-is on the link. Its wait starts three edges after the edge at which the
+In steppings A1 and B0, an acknowledgement that has waited 8 cycles takes
+the response link ahead of lookup responses and keeps that priority until
+it is on the link. Its wait starts three edges after the edge at which the
 later of its record's two DRAM beats is accepted, or at the edge at which
 the previous acknowledgement is first shown, whichever is later (edge
 ``W``). It is then transferred at or before the second edge from ``W + 9``
@@ -513,10 +513,24 @@ Offset   Name              Access  Reset     Contents
                                              wrong sequence number, 3 bad CRC
 =======  ================  ======  ========  ===================================
 
-``ID`` reads ``0x57505101`` in stepping A0 and ``0x57505102`` in stepping
-A1, in both revisions; its low byte is the stepping. A level on which the
-A1 ``ID`` change could not be made on metal keeps ``0x57505101`` and says
-so in its release record.
+``ID`` gives the stepping in its low byte and is the same in both
+revisions.
+
+========  =======================================  ==============
+Stepping  Levels                                   ``ID``
+========  =======================================  ==============
+A0        the six levels of releases 1.0 to 1.2    ``0x57505101``
+A1        ``wpq_a1``, ``wpq_poison_a1``            ``0x57505102``
+B0        ``wpq_b0``, ``wpq_poison_b0``            ``0x57505111``
+========  =======================================  ==============
+
+A level on which the A1 ``ID`` change could not be made on metal keeps
+``0x57505101`` and says so in its release record. Stepping B0 gates the
+clocks of the SRAM macros inside the block. Apart from ``ID``, nothing
+changes at its ports and registers: the ports, port timing, registers,
+reset values, rates, latencies and acknowledgement bound are those of A1.
+Its scan chains are those of its own synthesis and
+layout, with the ports and balance given in `Test`_.
 
 ``NEXT_SEQ``, ``OLDEST_SEQ`` and ``LIVE_COUNT`` may trail the link by the
 up to three accepted writes that wait in the input buffer and the stamping

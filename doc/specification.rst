@@ -62,6 +62,11 @@ Module                 Instance             Function
 ``sram_256x32``        ``u_index0``,        Wrapper of one ``fakeram7_256x32``
                        ``u_index1``
 ``clock_gate``         (per register bank)  Wrapper of the kit's integrated clock gate
+``macro_gate``         ``u_meta_gate``,     Clock gate of one SRAM macro, with its
+                       ``u_data0_gate`` to  enable check (stepping B0 only, see
+                       ``u_data3_gate``,    `B0 power stepping`_)
+                       ``u_index0_gate``,
+                       ``u_index1_gate``
 ``sync_2ff``           ``u_pfail_sync``     Two plain flops
                        and in ``reg_cdc``
 ``reset_sync``         ``u_rst_sync``,      Two plain flops on a reset pin, bypassed
@@ -437,7 +442,8 @@ timed, and hold is not checked on it. ``pwr_fail`` crosses into the core
 domain through ``sync_2ff`` in the same way.
 
 Register banks with an enable are clocked through ``clock_gate``,
-whose test enable is ``scan_en``.
+whose test enable is ``scan_en``. In stepping B0 every SRAM macro is also
+clocked through a gate (`B0 power stepping`_).
 
 Resets
 ~~~~~~
@@ -807,8 +813,8 @@ of ``wpq``. The 1 GHz grade and the compact derivative stay at A0.
 =================================  ==========================  ==========================
 Item                               A0                          A1
 =================================  ==========================  ==========================
-Acknowledgement waiting behind     after 16 cycles of waiting  after 8 cycles of waiting
-lookup responses                   the next walk start is      the acknowledgement takes
+Waiting acknowledgement            after 16 cycles of waiting  after 8 cycles of waiting
+                                   the next walk start is      the acknowledgement takes
                                    held back by one cycle;     the response output ahead
                                    the 4-bit counter wraps     of lookup responses until
                                                                it is loaded
@@ -928,6 +934,258 @@ spare groups rather than the 110 to 200 um of the plan. Every leg meets
 the slew, capacitance and fanout limits, so the ``ID`` change is made on
 both levels. The stepping changes M2 to M5 and V1 to V4.
 
+B0 power stepping
+-----------------
+
+Stepping B0 is an all-layer stepping of both 900 MHz revisions that gates
+the clocks of the SRAM macros to cut the block's power. It is two levels:
+``wpq_b0``, a new synthesis and layout of the A1 function with the gates,
+and ``wpq_poison_b0``, the poison ECO made on the routed ``wpq_b0``. Each
+level has the limits, constraints, modes, clocks, ports and outline of
+``wpq``, and in addition a power target on the ``workload`` run and the
+targets of the A1 acknowledgement bound. B0 is a drop-in for A0 and A1,
+with the same outline, pin positions and order, supply pins and M8 and M9
+grid. The eight released levels stay as released, and the 1 GHz grade and
+the compact derivative stay at A0.
+
+=================================  ==========================  ==========================
+Item                               A1                          B0
+=================================  ==========================  ==========================
+Waiting acknowledgement            priority after 8 cycles of  the same function,
+                                   waiting, made with spares   synthesized
+                                   on the A0 layout
+Clock of each SRAM macro           a leaf of the tree, every   through a separate gate,
+                                   cycle                       enabled in the cycles in
+                                                               which the macro may be
+                                                               accessed
+``ID`` register                    ``0x57505102``              ``0x57505111``
+=================================  ==========================  ==========================
+
+In the low byte of ``ID`` the high nibble is the all-layer revision (0 for
+A, 1 for B) and the low nibble is the metal revision plus one.
+
+Macro clock power
+~~~~~~~~~~~~~~~~~
+
+The macros' Liberty charges 1.345 pJ on each rise and each fall of the
+clock pin whatever ``ce`` is, which is 2.42 mW per macro at 900 MHz. A
+macro that is clocked and not accessed therefore costs as much as a busy
+one. The A0 power on the sign-off workload is 141.1 mW (est., release run
+of 1.0), made up of three terms.
+
+=================================  ========
+Term                               mW
+=================================  ========
+Limits' macro figures              62.4
+Macros' Liberty                    58.2
+Standard cells                     20.5
+Total on the ``workload`` run      141.1
+=================================  ========
+
+The limits' macro figures (20 x 3.0 + 2 x 1.2 mW) are added by sign-off
+to every macro instance whatever its activity, so gating leaves them as
+they are. Of the 58.2 mW in the macros' Liberty, 53.2 mW is the clock pin
+charge of the 22 macros, 2.9 mW their leakage (0.13 mW each) and 2.1 mW
+the energy of their other input pins. Gating acts on the clock pin charge
+alone, in the cycles in which a macro is not accessed.
+
+Gate enables
+~~~~~~~~~~~~
+
+Each of the 22 macros is clocked through a separate ``macro_gate``,
+whose test enable is ``scan_en`` as for the register gates. The enable of
+a gate must be 1 in every cycle in which its macro's ``ce`` is 1, and it
+must be known early enough that the gate's setup does not stand on the
+walk loop.
+
+In A0 and A1 a probe reads all four data macros of its bank at the edge
+after the metadata read, whether or not it matched. In B0 a probe reads a
+data macro only if the probe matches and still has bytes to give in that
+macro's quarter of the line. ``walk_engine`` computes this as
+``walk_quarter``, whose bit ``q`` is 1 when the tag matches and some byte
+of quarter ``q`` is in the probe's mask and not yet covered. A data
+macro's ``ce`` is its bank's walk select (``walk_data_sel``, from the
+registered probe pointer) with its bit of ``walk_quarter``, or an append
+write or drain read request to the bank, and its gate takes that ``ce`` as
+the enable. The reads that are removed are those whose bytes the merge
+would discard. The ``walk_quarter`` path starts at the metadata read data
+and ends at the data macros' ``ce`` pins and gate enables. It is not on
+the loop, although it loads the loop's tag compare and coverage test.
+``walk_quarter`` is built from the match and the mask rather than from the
+bytes that the merge takes, so a revision that takes fewer bytes still
+reads a superset of them.
+
+The index macros' gates also take their macro's ``ce`` as the enable.
+The index controls of ``index_ctrl`` come from its pipeline registers, so
+these enables are early.
+
+The metadata macros' ``ce`` holds the walk's stop decision
+(``walk_continue``), the last signal of the loop, and an enable taken from
+it would put the gate's setup on the loop. The metadata gates therefore
+take a superset of ``ce`` that is known from registers and the index read
+data. The enable of bank ``b`` is 1 in any of these cases:
+
+* A walk is in progress (``walk_active``, which is the registered
+  ``probe_valid``).
+* A walk starts in bank ``b`` (``walk_start_sel``). The start bank comes
+  from the index read, off the loop.
+* An append write (including a replayed record) or a drain read requests
+  the metadata macro of bank ``b``.
+
+Every metadata ``ce`` falls under one of these, because the walk can
+continue into a bank only from a probe in progress (``walk_continue``
+implies ``probe_valid``).
+
+Enable check
+~~~~~~~~~~~~
+
+A gate that suppresses an edge at which its macro's ``ce`` is 1 loses a
+read or a write without a sign at that moment, and the error may show only
+many cycles later. ``macro_gate`` therefore checks at each rising edge of
+the ungated clock that ``ce`` implies the enable, and the simulator
+reports an error when ``ce`` is 1 and the enable is 0 or unknown. The
+check stands in the RTL, outside synthesis, because the testbench also
+runs on netlists whose internal names differ. The netlists are proved
+equivalent to the RTL.
+
+For the metadata macros the enable is a separate term, and a mutant that
+drops one of its sources must fire the check. For the data and index
+macros the enable is ``ce`` itself, so the check cannot fire, and a mutant
+of their ``ce`` sources must be caught by the testbench's functional
+checks. ``make b0-mutants`` runs mutants of each kind of enable, and
+``make b0-mutants-bad`` is its bad case.
+
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro gate is a node of the clock tree, not its leaf driver. An
+ICGx1, the cell of ``clock_gate``, at the macro's 25 fF clock pin would
+give about 180 ps of delay and 357 ps of slew at SS before any wire, against the macro's 227 ps slew limit and the
+27 to 29 ps of the A0 leaves. ``macro_gate`` therefore uses
+``ICGx4_ASAP7_75t_L``, and the tree may add buffers after it. Repair
+sizes each gate to its load, and where the macro's pin lies along a
+channel the gate drives one clock buffer at the mouth of the channel. The slew at
+every macro clock pin and the gate cell's own transition limit must be met
+at SS, and ``make macro-clocks`` reports the slew and arrival at each
+macro clock pin with the place of each gate.
+
+The 55.6 ps skew target covers the macro clock pins as well as the flops.
+In the 900 MHz base the macros arrive at 311.5 to 333.2 ps and the
+registers at 299.6 to 344.7 ps (run record of the compact derivative), so
+the latest macro has about 22 ps of room, while one gate stage is about
+66 ps. The tree therefore balances the gated macro pins with the
+registers and takes the gate's delay out ahead of the gate. A macro clock
+must not arrive later than that window allows, because every path that
+the macro launches would lose the difference.
+
+Each data macro's gate stands at the band edge, at the mouth of its
+macro's pin channel, and its gated clock runs up the channel. A bank's
+four data macros stand apart along the tiers, since the macros of one line
+quarter stand together, and the data channels hold no rows for a gate. The
+floorplan, macro places, pins, grid and spare groups of A0 are kept unless
+a budget calls for a change. Because a gate's clock pin is ahead of its
+macro's clock pin by the gate stage, an enable path has about that much
+less time than the macro's ``ce`` path.
+
+Each metadata macro also has a separate gate, so a loop path from one
+metadata macro to another has both gates on the uncommon part of its
+clock path, with about 5% of each gate's delay as OCV on each side. One
+gate for a metadata pair, enabled by the OR of both enables, is the
+alternative, and the choice is judged by the loop's slack and by the
+power.
+
+In the base, the 48 ps reserve for the poison stop term holds on both
+start points of the loop (the metadata read data and ``u_walk.probe_ptr``)
+and on every other path launched by the metadata read data, whose register
+endpoints include ``u_walk.probe_ptr``, ``probe_valid`` and the merge's
+take. ``make meta-paths`` reports the paths from the metadata read data
+to every endpoint of a sign-off run, in either revision.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The plan's estimate comes from the workload's rates. With one append,
+one lookup and one drain every 2.43 cycles and 1.69 probes to a lookup, a
+data macro is accessed in about 38% of cycles before the quarter select,
+since every append, drain read and probe uses all four data macros of a
+bank. A metadata gate is enabled in about 80 to 90% of cycles, because a
+walk is in progress in about 70% of them and walk starts, appends and
+drain reads add to that. An index macro is clocked in about 82% of
+cycles, because each append reads and writes the index and each lookup
+reads it. The macros' Liberty power then falls from 58.2 mW to about 31
+to 32 mW, and the workload power to about 114 to 115 mW before the
+gates' own power. That leaves no margin against the power target, so the
+quarter select of the data macros is taken from the start.
+
+The duty of each enable is measured on the A1 workload trace before
+layout, with the gain of each lever (``make b0-duty``). The power target
+is 115 mW or less on both B0 levels, on the same ``workload`` run as A0
+with the same window and macro figures, and the power is split by group
+(macros, registers, clock tree and gates, buffers and inverters, other
+logic) for A0 and B0. Any other lever, such as gating wide register
+banks, is taken only with its measured gain.
+
+==============================================  ========================  ==========================
+Figure                                          Plan's estimate           Measured, sustained
+                                                                          (whole run)
+==============================================  ========================  ==========================
+Data macro clock duty, without quarter select   about 38% of cycles       34.4 to 35.1% (25.1 to
+                                                                          25.5%)
+Data macro clock duty, with quarter select      not estimated             27.4 to 28.3% (20.3 to
+                                                                          20.9%)
+Metadata macro clock duty                       80 to 90% of cycles       78.7 to 79.7% (55.8 to
+                                                                          56.8%)
+Index macro clock duty                          about 82% of cycles       82.4 to 82.8% (59.7 to
+                                                                          60.9%)
+Macros' Liberty power                           31 to 32 mW, without      20.4 mW
+                                                quarter select
+Workload power, ``wpq_b0``                      114 to 115 mW, before     103.5 mW (est.)
+                                                the gates' own power
+Workload power, ``wpq_poison_b0``               not estimated             103.5 mW (est., on the
+                                                                          revision's own run)
+==============================================  ========================  ==========================
+
+The duties come from ``make b0-duty`` on the ``workload`` run, whose
+whole run is the window of the power check and whose sustained window is
+that of the bench's rates. The power figures come from sign-off ``power``
+of each level (B0 run record). The plan's figures were taken at the
+sustained rates, so the whole run, which includes start-up and the drain
+at its end, gives lower duties and is what the power figure reads.
+
+Every other target of the 900 MHz block holds on both B0 levels: setup at
+SS and hold at FF, the port budgets, skew, IR drop, the SLVT cap, layer
+use and the kept M7 tracks, the 12 balanced chains, the rates and
+latencies, and the A1 acknowledgement bound.
+
+Sources and testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/b0/rtl.patch``, applied to a copy of the sources
+after ``eco/a1/rtl.patch``, and for the poison revision after the poison
+and A1 patches. It adds ``macro_gate`` and changes ``log_bank``,
+``index_ctrl``, ``walk_engine``, ``wpq``, ``csr`` and the file list. The
+sources in ``rtl/`` are unchanged, so all eight released levels still
+build from the same checkout to the same databases. An edit of ``rtl/``
+in place would reach all eight and stop the A1 patch from applying.
+
+B0 is a new synthesis and layout, so the testbench runs in full on both
+B0 levels. The locked testbench files stay as they are. The B0 testbench
+is the A1 testbench with the ``ID`` of B0, as a separate patch in
+``eco/b0/``.
+
+Poison revision
+~~~~~~~~~~~~~~~
+
+The poison ECO is made on the routed ``wpq_b0`` under the rules of the
+A0 revision: at most 300 instances added or moved, with macros, pins,
+clock tree and power grid frozen. Its stop term changes
+``walk_continue``, which reaches the metadata ``ce`` but no gate enable.
+A data enable built from the base's match and mask stays a superset of
+what the revision reads, because a read whose bytes are not taken does no
+harm, so the ECO need not touch it. Any enable logic that the ECO does
+change counts in its 300 instances. The gates are cells of the clock
+tree, which the ECO keeps frozen, so they stay as they are.
+
 Verification
 ------------
 
@@ -983,9 +1241,9 @@ Run               Contents
                   partial and full cover, on another line of the chain, on the
                   seventh and eighth probe, in the append write register, and
                   after replay
-``backpressure``  Stepping A1 only: acknowledgements behind lookups at the
-                  full rate under ``rsp_ready`` back-pressure, each checked
-                  against the bound of `A1 metal stepping`_, for one
+``backpressure``  Steppings A1 and B0 only: acknowledgements behind lookups
+                  at the full rate under ``rsp_ready`` back-pressure, each
+                  checked against the bound of `A1 metal stepping`_, for one
                   ``rsp_ready`` cycle in every three and for ``rsp_ready``
                   random at 50%; with ``rsp_ready`` at 1 nothing waits
                   8 cycles
