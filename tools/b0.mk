@@ -65,7 +65,7 @@ B0_POISON_POWER := $(B0_DIR)/poison-power
 
 .PHONY: b0-poison-power b0-poison-power-bad
 
-$(B0_POISON_POWER)/wpq_poison_b0.toml: signoff/wpq_poison_b0.toml signoff/wpq_poison_b0.limits.toml
+$(B0_POISON_POWER)/wpq_poison_b0.toml: signoff/wpq_poison_b0.toml signoff/wpq_poison_b0.limits.toml tools/b0.mk
 	@mkdir -p $(@D)
 	{ echo 'name = "wpq_poison_b0_workload"'; grep '^design = ' signoff/wpq_poison_b0.toml; \
 	  grep -v '^include' signoff/wpq_poison_b0.limits.toml | \
