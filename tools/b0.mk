@@ -30,7 +30,7 @@ signoff-b0:
 # power by group of both B0 levels beside A0's, each from a sign-off run on the workload
 B0_A0_POWER := $(B0_DIR)/a0-power
 
-.PHONY: b0-power-groups b0-boundary check-own-b0
+.PHONY: b0-power-groups b0-boundary b0-boundary-bad check-own-b0
 
 $(B0_A0_POWER)/report.json: build/flow/final.def
 	signoff run signoff/wpq.toml --only power --out $(B0_A0_POWER) > $(B0_DIR)/a0-power.log 2>&1 || \
@@ -47,6 +47,14 @@ b0-boundary:
 	python3 scripts/lef_compare.py build/flow/views/wpq.lef $(B0_DIR)/flow/views/wpq.lef
 	python3 scripts/lef_compare.py build/flow/views/wpq.lef $(B0_DIR)/eco/poison/flow/views/wpq.lef
 
+# the comparison must refuse an abstract with one pin moved
+b0-boundary-bad: b0-boundary
+	@mkdir -p $(B0_DIR)/checks
+	perl -0pe 's/(  PIN clk\n.*?RECT  )([0-9.]+)/$$1 . ($$2 + 0.1)/se' $(B0_DIR)/flow/views/wpq.lef > $(B0_DIR)/checks/moved_pin.lef
+	@if python3 scripts/lef_compare.py $(B0_DIR)/flow/views/wpq.lef $(B0_DIR)/checks/moved_pin.lef; then \
+		echo "b0-boundary-bad: the comparison passed a moved pin"; exit 1; fi
+	@echo "b0-boundary-bad: refused as it should be"
+
 # the stepping's own checks on the sign-off runs of both levels: macro clocks and gates, the
 # paths from the metadata read data, equivalence of the routed base, power by group, the
 # enables' duty, the mutants and the own enable check, each with its bad case
@@ -55,7 +63,7 @@ check-own-b0:
 	$(MAKE) macro-clocks macro-clocks-bad meta-paths meta-paths-bad SIGNOFF_RUN=build/signoff/wpq_b0 MACRO_GATES=22 || status=1; \
 	$(MAKE) macro-clocks meta-paths SIGNOFF_RUN=build/signoff/wpq_poison_b0 MACRO_GATES=22 || status=1; \
 	$(b0_make) equivalence EQ_NETLIST=$(B0_DIR)/flow/final.v EQ_NAME=final || status=1; \
-	$(MAKE) b0-boundary a1-boundary-bad b0-poison-power b0-poison-power-bad b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad || status=1; \
+	$(MAKE) b0-boundary b0-boundary-bad b0-poison-power b0-poison-power-bad b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad || status=1; \
 	exit $$status
 
 # the revision's power and static drop on its own workload run: the locked limits name the base's run
