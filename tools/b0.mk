@@ -73,9 +73,9 @@ B0_POISON_POWER := $(B0_DIR)/poison-power
 
 .PHONY: b0-poison-power b0-poison-power-bad
 
-$(B0_POISON_POWER)/wpq_poison_b0.toml: signoff/wpq_poison_b0.toml signoff/wpq_poison_b0.limits.toml tools/b0.mk
+$(B0_POISON_POWER)/poison_workload.toml: signoff/wpq_poison_b0.toml signoff/wpq_poison_b0.limits.toml tools/b0.mk
 	@mkdir -p $(@D)
-	{ echo 'name = "wpq_poison_b0_workload"'; grep '^design = ' signoff/wpq_poison_b0.toml; \
+	{ echo 'name = "poison_workload"'; grep '^design = ' signoff/wpq_poison_b0.toml; \
 	  grep -v '^include' signoff/wpq_poison_b0.limits.toml | \
 		sed 's/^workload = "test=workload"$$/workload = "test=workload,poison"/'; \
 	  grep -v '^include\|^design = \|^\[power\]$$\|^workload = ' signoff/wpq_poison_b0.toml; } > $@
@@ -86,7 +86,7 @@ B0_POWER_GOAL ?= 115.0
 b0_power_goal = python3 -c "import json, sys; value = json.load(open('$(B0_POISON_POWER)/run/report.json'))['checks']['power']['figures']['power_mw']['value']; \
 	print(f'b0-poison-power: {value:.2f} mW on test=workload,poison, goal $(1) mW'); sys.exit(value > $(1))"
 
-b0-poison-power: $(B0_POISON_POWER)/wpq_poison_b0.toml
+b0-poison-power: $(B0_POISON_POWER)/poison_workload.toml
 	signoff run $< --only power,ir --out $(B0_POISON_POWER)/run > $(B0_POISON_POWER)/run.log 2>&1; \
 		grep -E "^(PASS|FAIL|ERROR) +(power|ir)|^figures" $(B0_POISON_POWER)/run.log; \
 		grep -q "^PASS  power" $(B0_POISON_POWER)/run.log && grep -q "^PASS  ir" $(B0_POISON_POWER)/run.log
