@@ -217,6 +217,30 @@ edges above the real track capacity.
      - 0 (13 changed nets)
      - 0
      - 39,012 and 39,015
+   * - 21
+     - Stepping B0 base, first layout of the gated RTL (``7812c6d``):
+       partial sign-off runs, then a whole one with ``--record`` (28
+       checks pass, ``rtl`` out of memory beside other runs and passed
+       alone)
+     - routed
+     - met at the flow, +71.8 at sign-off
+     - 0
+     - +5.1 at sign-off
+     - not counted (1,246 edges over their adjusted capacity, A0 966)
+     - 0
+     - 39,378
+   * - 22
+     - Stepping B0 poison ECO on the routed B0 base: a -11.7 ps hold miss
+       at FF on a new register's scan input, then the ECO's hold margin
+       of 15 ps (70 cells added, none moved); whole sign-off with
+       ``--record``
+     - routed
+     - +70.1 at sign-off
+     - 0
+     - +5.1 at sign-off
+     - not counted
+     - 0
+     - 39,386
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
@@ -230,8 +254,8 @@ the A0 level, and their global route covers the changed nets alone.
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
 `1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_,
-`Release 1.2`_, `A1 stepping`_ and `Release 1.3`_ (each in a file of its own in
-this folder).
+`Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_ and `Release 1.4`_
+(each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -248,3 +272,5 @@ this folder).
 .. _Release 1.2: 13_release.rst
 .. _A1 stepping: 14_a1_stepping.rst
 .. _Release 1.3: 15_release.rst
+.. _B0 stepping: 16_b0_stepping.rst
+.. _Release 1.4: 17_release.rst

@@ -189,6 +189,56 @@ wpq_a1,setup_slack_ns,0.096664
 wpq_a1,synth_cells,49907
 wpq_a1,timed_endpoints,65484
 wpq_a1,wire_length_um,1.14432e+06
+wpq_b0,bench_ack_wait_full,5
+wpq_b0,bench_ack_wait_half,23
+wpq_b0,bench_ack_wait_max,7
+wpq_b0,bench_ack_wait_past_bound,0
+wpq_b0,bench_ack_wait_third,12
+wpq_b0,bench_append_interval,2.416
+wpq_b0,bench_busy_bank_append_interval,3.041
+wpq_b0,bench_busy_bank_home_gap,12
+wpq_b0,bench_busy_bank_mean_probes,7
+wpq_b0,bench_busy_bank_write_gap,10
+wpq_b0,bench_cycles,17987
+wpq_b0,bench_first_probe_latency,6
+wpq_b0,bench_hot_bank_append_interval,3.694
+wpq_b0,bench_hot_bank_lookup_interval,3.746
+wpq_b0,bench_hot_bank_mean_probes,3.02
+wpq_b0,bench_hot_bank_paced_append_interval,3
+wpq_b0,bench_hot_bank_paced_lookup_interval,3
+wpq_b0,bench_hot_bank_paced_mean_probes,1.49
+wpq_b0,bench_hot_bank_paced_write_gap,3
+wpq_b0,bench_hot_bank_write_gap,10
+wpq_b0,bench_hot_line_append_interval,2.611
+wpq_b0,bench_hot_line_full_append_interval,2.546
+wpq_b0,bench_hot_line_full_lookup_interval,2.079
+wpq_b0,bench_hot_line_lookup_interval,2.111
+wpq_b0,bench_hot_line_mean_probes,1.11
+wpq_b0,bench_lookup_interval,2.438
+wpq_b0,bench_lookup_latency,13
+wpq_b0,bench_mean_probes,1.69
+wpq_b0,bench_pfail_checkpoint_cycles,230
+wpq_b0,bench_stall_append_interval,3
+wpq_b0,bench_stall_occupancy_early,6
+wpq_b0,bench_stall_occupancy_late,6
+wpq_b0,bench_stride_append_interval,2.263
+wpq_b0,bench_stride_lookup_interval,2.013
+wpq_b0,bench_stride_mean_probes,1.02
+wpq_b0,bench_sustained_from_ns,3741
+wpq_b0,bench_sustained_to_ns,17073
+wpq_b0,cell_area_um2,10418.9
+wpq_b0,core_area_um2,71569.1
+wpq_b0,die_area_um2,72734.4
+wpq_b0,excepted_endpoints,616
+wpq_b0,exceptions,10
+wpq_b0,hold_slack_ns,0.005065
+wpq_b0,max_delays_ns,1.111
+wpq_b0,period_ns,1.111
+wpq_b0,power_mw,103.544
+wpq_b0,setup_slack_ns,0.071814
+wpq_b0,synth_cells,52015
+wpq_b0,timed_endpoints,65528
+wpq_b0,wire_length_um,1.16376e+06
 wpq_compact,bench_ack_wait_max,7
 wpq_compact,bench_append_interval,2.416
 wpq_compact,bench_busy_bank_append_interval,3.041
@@ -380,3 +430,53 @@ wpq_poison_a1,setup_slack_ns,0.065771
 wpq_poison_a1,synth_cells,50081
 wpq_poison_a1,timed_endpoints,65510
 wpq_poison_a1,wire_length_um,1.14543e+06
+wpq_poison_b0,bench_ack_wait_full,5
+wpq_poison_b0,bench_ack_wait_half,23
+wpq_poison_b0,bench_ack_wait_max,7
+wpq_poison_b0,bench_ack_wait_past_bound,0
+wpq_poison_b0,bench_ack_wait_third,12
+wpq_poison_b0,bench_append_interval,2.429
+wpq_poison_b0,bench_busy_bank_append_interval,2.959
+wpq_poison_b0,bench_busy_bank_home_gap,12
+wpq_poison_b0,bench_busy_bank_mean_probes,7
+wpq_poison_b0,bench_busy_bank_write_gap,10
+wpq_poison_b0,bench_cycles,17909
+wpq_poison_b0,bench_first_probe_latency,6
+wpq_poison_b0,bench_hot_bank_append_interval,3.731
+wpq_poison_b0,bench_hot_bank_lookup_interval,3.288
+wpq_poison_b0,bench_hot_bank_mean_probes,2.69
+wpq_poison_b0,bench_hot_bank_paced_append_interval,3
+wpq_poison_b0,bench_hot_bank_paced_lookup_interval,3
+wpq_poison_b0,bench_hot_bank_paced_mean_probes,1.25
+wpq_poison_b0,bench_hot_bank_paced_write_gap,3
+wpq_poison_b0,bench_hot_bank_write_gap,11
+wpq_poison_b0,bench_hot_line_append_interval,2.623
+wpq_poison_b0,bench_hot_line_full_append_interval,2.539
+wpq_poison_b0,bench_hot_line_full_lookup_interval,2.077
+wpq_poison_b0,bench_hot_line_lookup_interval,2.1
+wpq_poison_b0,bench_hot_line_mean_probes,1.09
+wpq_poison_b0,bench_lookup_interval,2.4
+wpq_poison_b0,bench_lookup_latency,13
+wpq_poison_b0,bench_mean_probes,1.63
+wpq_poison_b0,bench_pfail_checkpoint_cycles,243
+wpq_poison_b0,bench_stall_append_interval,3
+wpq_poison_b0,bench_stall_occupancy_early,6
+wpq_poison_b0,bench_stall_occupancy_late,6
+wpq_poison_b0,bench_stride_append_interval,2.266
+wpq_poison_b0,bench_stride_lookup_interval,2.01
+wpq_poison_b0,bench_stride_mean_probes,1.02
+wpq_poison_b0,bench_sustained_from_ns,3741
+wpq_poison_b0,bench_sustained_to_ns,17073
+wpq_poison_b0,cell_area_um2,10426.5
+wpq_poison_b0,core_area_um2,71569.1
+wpq_poison_b0,die_area_um2,72734.4
+wpq_poison_b0,eco_cells,70
+wpq_poison_b0,excepted_endpoints,616
+wpq_poison_b0,exceptions,10
+wpq_poison_b0,hold_slack_ns,0.005065
+wpq_poison_b0,max_delays_ns,1.111
+wpq_poison_b0,period_ns,1.111
+wpq_poison_b0,setup_slack_ns,0.070089
+wpq_poison_b0,synth_cells,51673
+wpq_poison_b0,timed_endpoints,65554
+wpq_poison_b0,wire_length_um,1.16589e+06
