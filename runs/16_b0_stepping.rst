@@ -61,20 +61,20 @@ Power by group
 ==========================  =======  ==========  =================
 Group (mW)                  ``wpq``  ``wpq_b0``  ``wpq_poison_b0``
 ==========================  =======  ==========  =================
-SRAM macros, their Liberty  58.2     20.42       20.39
-Registers and latches       8.0      7.98        7.95
-Clock tree and clock gates  3.9      4.45        4.46
-Buffers and inverters       5.4      5.43        5.39
-Other logic                 3.2      2.88        2.87
-Macro power of the limits   62.4     62.40       62.40
-Power figure of the run     141.1    103.54      103.47
+SRAM macros, their Liberty  58.18    20.42       20.39
+Registers and latches       8.02     7.98        7.95
+Clock tree and clock gates  3.92     4.45        4.46
+Buffers and inverters       5.41     5.43        5.39
+Other logic                 3.15     2.88        2.87
+Macro power of the limits   62.40    62.40       62.40
+Power figure of the run     141.07   103.54      103.47
 ==========================  =======  ==========  =================
 
-A0's split is that of its release build (run record of the compact
-derivative); the B0 base's is from its first routed layout, whose database
-was signed off unchanged, and the revision's from ``make
-b0-poison-power`` on its own run. The macros' own Liberty falls from 58.2
-to 20.4 mW. The clock tree and gates group gains 0.55 mW: the 22 gates, the
+The figures are those of the release clone's ``make b0-power-groups``
+(``runs/17_release.rst``): A0's from a power run of the released ``wpq``,
+the B0 base's from its sign-off run and the revision's from ``make
+b0-poison-power`` on its own run. The macros' own Liberty falls from
+58.18 to 20.42 mW. The clock tree and gates group gains 0.53 mW: the 22 gates, the
 buffers behind them and the tree's extra branches. The limits' macro figure
 (62.4 mW) is added whatever the activity.
 

@@ -241,6 +241,17 @@ edges above the real track capacity.
      - not counted
      - 0
      - 39,386
+   * - 23
+     - Release 1.4: clean clone of ``5de1cbd``, whole sign-off of both B0
+       levels with ``--release`` (base passes, revision fails on its four
+       open items) and the own checks of both
+     - routed
+     - +71.8 and +70.1 at sign-off
+     - 0
+     - +5.1 and +5.1 at sign-off
+     - not counted
+     - 0
+     - 39,378 and 39,386
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
