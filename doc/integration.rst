@@ -378,6 +378,9 @@ What the integrator provides
   ``PFAIL_DONE`` while DRAM still accepts writes. The block then writes
   the mirror beats of the records it has accepted, a home write it has
   already offered, and one checkpoint.
+* A host that takes responses until ``PFAIL_DONE``. Once about 48
+  acknowledgements wait, an accepted write is mirrored only as the host
+  takes them, and the power-fail checkpoint waits for those mirrors.
 * Drivers on the inputs that meet the hold note of `Port timing`_.
 
 Hand-off views

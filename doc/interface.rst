@@ -161,12 +161,12 @@ that has waited 16 cycles for the link holds back the start of the next
 walk by one cycle, which frees one response cycle for it. A lookup that
 has already started keeps its latency.
 
-Stepping A0 (the levels of releases 1.0 to 1.2) gives an acknowledgement
-no bound on its wait once the host holds ``rsp_ready`` at 0 for some
-cycles: the freed cycle helps only when a walk start was due, and the
-retries come 16 cycles apart. A host that takes one response cycle in
-three while it offers a lookup every cycle can hold an acknowledgement
-back until the lookups stop.
+In stepping A0 (the levels of releases 1.0 to 1.2) an acknowledgement's
+wait has no bound once the host holds ``rsp_ready`` at 0 for some cycles,
+because the freed cycle helps only when a walk start was due and the
+retries come 16 cycles apart. While lookups keep coming, an
+acknowledgement can wait until they stop or the host takes more response
+cycles.
 
 In steppings A1 and B0, an acknowledgement that has waited 8 cycles takes
 the response link ahead of lookup responses and keeps that priority until
@@ -188,7 +188,8 @@ appended before the lookup and not retired before the lookup was
 accepted. Bytes that no such entry covers have ``rsp_cover`` bit 0 and
 data 0. The host merges the uncovered bytes from its own DRAM read.
 
-An entry that is retired while the lookup is under way may or may not
+An entry retired at the edge at which the lookup is accepted takes no
+part. One that is retired while the lookup is under way may or may not
 contribute its bytes. In either case the host sees the same value,
 because the entry is retired only after DRAM has accepted its home write.
 
@@ -221,10 +222,10 @@ A lookup transferred at edge 0 that starts at once has ``rsp_valid`` at 1
 from edge ``5 + P``, so the response can be transferred at edge
 ``6 + P`` at the earliest. A lookup starts at once when no other walk is
 under way, no start is held back, no earlier write to the same bucket is
-waiting for a log slot, and no earlier lookup response is waiting for
-the response link. A waiting acknowledgement does not delay a start until
-it has waited 16 cycles. The latency is 6
-for a lookup that ends on its first probe and 13 at most. A walk start is
+still waiting to be appended, and no earlier lookup response is waiting
+for the response link. A waiting acknowledgement does not delay a start
+until it has waited 16 cycles. The latency is 6 for a lookup that ends on
+its first probe and 13 at most. A walk start is
 held back for one cycle when a write or the drain has waited four cycles
 for a log bank, or when an acknowledgement has waited 16 cycles.
 
@@ -235,8 +236,14 @@ The log holds 1,024 entries and a bucket holds at most eight live
 entries. A write that finds the log full, or its bucket holding eight
 live entries, waits until the drain retires an entry that frees it. Every
 later write waits behind it, so ``hw_ready`` falls once the two-entry
-input buffer is full. A lookup of a bucket whose earlier write waits for
-a slot waits too.
+input buffer is full.
+
+A lookup starts only once every earlier write to its bucket has been
+appended (has taken its log slot, index word and count), because it must
+observe those writes. It therefore also waits while such a write waits
+behind the append before it, for a free mirror data slot while DRAM
+stalls the write port, for room among the queued acknowledgements, or
+for a log slot.
 
 Throughput
 ~~~~~~~~~~
@@ -274,7 +281,8 @@ address, ``RING_BASE`` times 8,192 (see `Registers`_). The region spans
 6,146 lines. Ordering rules:
 
 * Mirror data beats leave in sequence order, headers may leave out of
-  sequence order (a pair before a lone header).
+  sequence order (a pair before a lone header). Whether the headers of an
+  even and the following odd sequence number share a beat is not fixed.
 * A write is acknowledged only after both its data beat and its header
   are accepted, and acknowledgements leave in sequence order.
 * The drain writes entries home in sequence order, and only entries whose
@@ -421,7 +429,10 @@ the next core reset, whatever the pin does. The block then:
    complete, and a home write already offered stays offered until DRAM
    accepts it),
 #. writes a checkpoint with the oldest live and next sequence numbers,
-   once every accepted write's mirror is accepted, and
+   once every accepted write's mirror is accepted (the oldest live
+   sequence number may still count the entries whose home writes DRAM
+   accepts at the edge from which the checkpoint is offered and at the
+   edge before it, and a replay writes them home again), and
 #. enters state ``PFAIL_DONE`` when DRAM has accepted the checkpoint.
 
 No checkpoint is written if power fails before the sequence state has
@@ -466,9 +477,12 @@ recovers it only if both its data beat and header were accepted.
 
 Resetting one domain alone:
 
-* ``rst_n`` alone: the register port stays up. A register access in
-  flight is held until initialization ends and is then carried out on the
-  reset state, once. Its acknowledge follows.
+* ``rst_n`` alone: the register port stays up, and a register access in
+  flight is carried out once. If the core had already acknowledged it, it
+  was carried out before the reset, which clears its effect, and the
+  register side completes it on that acknowledge. Otherwise it is carried
+  out on the reset state once the initialization ends, and its
+  acknowledge follows.
 * ``reg_rst_n`` alone: the core keeps running. ``reg_ack`` is 0 during
   the reset. An access in flight when the reset arrives may or may not be
   carried out, but never partly or twice, and returns no acknowledge.
@@ -496,7 +510,8 @@ Offset   Name              Access  Reset     Contents
 =======  ================  ======  ========  ===================================
 0x00     ``ID``            RO      see text  Block identification
 0x04     ``CONTROL``       WO      0         Bit 0 empty start, bit 1 replay
-                                             (write 1 to start; bit 0 wins)
+                                             (write 1 to start, bit 0
+                                             wins), reads as 0
 0x08     ``STATUS``        RO      0         Bits 2:0 state, bit 8
                                              ``pwr_fail`` seen, bit 9
                                              power-fail checkpoint accepted
@@ -511,6 +526,8 @@ Offset   Name              Access  Reset     Contents
 0x20     ``REPLAY_COUNT``  RO      0         Good records replayed
 0x24     ``REPLAY_STOP``   RO      0         Bits 1:0: 0 none, 1 bad magic, 2
                                              wrong sequence number, 3 bad CRC
+                                             (of several failed checks, the
+                                             first in that order)
 =======  ================  ======  ========  ===================================
 
 ``ID`` gives the stepping in its low byte and is the same in both

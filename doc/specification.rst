@@ -180,8 +180,8 @@ after each probe, matched or not, from the registered probe pointer, so no
 data macro address or enable depends on the loop. The merge takes the
 bytes that a matching probe holds and that no newer probe covered.
 
-A lookup of a bucket whose earlier append waits for a log slot waits before
-its index read until that append has its slot.
+A lookup waits before its index read until every earlier append to its
+bucket has taken its log slot, index word and count.
 
 Port priority on the log banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,12 +224,17 @@ Clock period                                           1,111
 Setup uncertainty                                      -30
 Macro access, 218 ps typical with 10% derate           -240
 Macro setup                                            -55
-Clock OCV on the uncommon part of the tree             about -10
+Clock OCV on the uncommon clock paths, allowed         -10
 Left for logic and wire, derated                       776
 Logic and wire delay at SS before the 5% derate        740
 Kept for the poison revision                           -48
 Base loop, forwarding multiplexer included             about 690
 =====================================================  ===========
+
+The clock OCV is an allowance. The sign-off path report of each loop
+path takes its launch and capture macro clock arrivals from the tree as
+built, derated, so the loop's sign-off slack already counts the skew and
+OCV between them.
 
 The loop's wire is budgeted at 200 um from read-data pin to address pin.
 The per-bank tag compare sits in the metadata pin channels next to the
@@ -277,19 +282,13 @@ start of the next walk by one cycle, which leaves the link free for one
 cycle.
 
 In stepping A0 (releases 1.0 to 1.2, all six levels) an acknowledgement's
-wait has no bound once the host applies back-pressure. The hold-back
-frees a response cycle only when a walk start was due in the next cycle,
-and the 4-bit wait counter wraps, so the retries come 16 cycles apart. A
-cycle model of ``response_if`` and the walk credits gave waits of 57
-cycles with a lookup and one ``rsp_ready`` cycle in every three, and 77
-cycles with ``rsp_ready`` random at 50%. With a lookup offered in every
-cycle the bench's ``backpressure`` run on the A0 RTL of either revision
-measured waits of up to 129 cycles in the first case and 62 in the
-second, 117 cycles past the A1 bound (``make a1-bench-on-a0``).
-With ``rsp_ready`` at 1 the walk's three response credits allow at most
-three lookup responses in six cycles, no acknowledgement waits 8 cycles,
-and the hold-back never fires. Stepping A1 bounds the wait
-(`A1 metal stepping`_).
+wait has no bound once the host applies back-pressure (*Interface*,
+section Response link). The hold-back frees a response cycle only when a
+walk start was due in the next cycle, and the 4-bit wait counter wraps,
+so the retries come 16 cycles apart. With ``rsp_ready`` at 1 the walk's
+three response credits allow at most three lookup responses in six
+cycles, no acknowledgement waits 8 cycles, and the hold-back never fires.
+Stepping A1 bounds the wait (`A1 metal stepping`_).
 
 DRAM write port load
 ~~~~~~~~~~~~~~~~~~~~
@@ -519,9 +518,11 @@ Tiers and channels
 The 20 large macros stand upright in two tiers of ten, flush with the
 north and south core edges. All their signal pins lie on one long edge in
 M4, so each tier is five pairs that face each other across a pin channel,
-and the pairs stand back to back. The read-data pins of all macros face
-the center band: the north tier is placed in MY and R0 orientation, the
-south tier in R180 and MX.
+and the pairs stand back to back. The metadata macros turn their
+read-data pins to the center band and the data macros their clock and
+address pins. In the north tier the metadata macros are placed in MY and
+R0 orientation and the data macros in R180 and MX, and in the south tier
+the data macros are placed in MY and R0.
 
 ==========  ============================  ============================
 Pair        North tier (banks)            South tier (banks)
@@ -542,25 +543,26 @@ and 3 stand together in one tier. Quarter 0 is split between the two west
 pairs, one above the other, closest to the host links.
 
 A channel narrower than 14 um gets no rows, because its cells would have
-no taps. Pin channels are therefore 14 um or wider and hold rows,
-which carry the hold buffers of the macro inputs and, in the metadata
-channels, the per-bank tag compare. The width of a tier is derived below
-at the planned outline. The metadata channels are widened with what is
-left after a setback of at least 5 um on each side, up to 20 um.
+no taps. The three data channels of a tier are 10.8 um wide and hold no
+rows, so they serve routing alone. The channels of pairs 2 and 3 take
+what is left after a setback of at least 3.0 um on each side, 16 to 20 um
+each, and hold rows. In the north tier these are the metadata channels,
+whose rows carry the per-bank tag compare. The widths are derived below
+at the frozen outline.
 
 ===================================================  ===========
 Item                                                 um
 ===================================================  ===========
-Core width                                           251.86
+Core width                                           244.08
 Ten macros, 10 x 16.72                               167.20
-Three data channels, 3 x 14                          42.00
-Setbacks, at least 2 x 5                             10.00
-Two metadata channels, 14 plus half the rest each    2 x 16.33
+Three data channels, 3 x 10.8                        32.40
+Setbacks, 3.0 rounded up to whole sites              2 x 3.02
+Two metadata channels, half the rest each            2 x 19.22
 ===================================================  ===========
 
 The south tier takes the same channel widths, so the pairs of both tiers
-line up. The setbacks and any other gap under 14 um carry a placement
-blockage.
+line up. The setbacks and the data channels hold no rows, and no cell is
+placed in them.
 
 Center band
 ~~~~~~~~~~~
@@ -598,11 +600,10 @@ South, middle     ``reg_``, ``pwr_fail``,      106      M5
 Within the band's 134 um of the west edge, pins at two-track spacing fit
 1,400 on M4 (0.096 um) and 1,050 on M6 (0.128 um). Both layers are used,
 so the 1,229 west pins fit with margin even where the pins of one bus are
-kept together. The 5 um setbacks leave about 100 M5 tracks beside each
-tier for pins that are placed outside the band's span. The south pins take
-a 14 um span at the middle of the south edge, which falls on the mouth of
-the central south channel, and reach the band through it and over the
-macros on M5.
+kept together. The west and east pins are held within the band's span.
+The south pins take a 14 um span at the middle of the south edge, which
+falls on the mouth of the central south channel, and reach the band
+through it and over the macros on M5.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -625,35 +626,33 @@ static IR drop must stay within 2% of the supply on each rail, with each
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge and rises through the
-central south channel to the root buffer in the middle of the band. From
-there the tree feeds the west and east port registers, the band's logic
-and the macros. The data macros are mirrored so that their clock and
-address pins face the band, because with the clock pins at the far end of
-their channels the macro clocks arrived 150 to 200 ps late and took
-thousands of hold buffers. Each macro's clock now arrives within 11 ps of
-the mean arrival at the registers that feed and take it.
+``clk`` enters at the middle of the south edge. The clock tree stage
+builds one tree, through the clock gates, to the flops and the 22 SRAM
+clock pins by standard tree synthesis with sink clustering (24 sinks a
+cluster, a 30 ps skew target, BUFx4, BUFx8 and BUFx12f buffers, a BUFx12f
+root, wires estimated on M5). The macros are balanced with the flops on
+the same tree rather than on a separate one, to keep the hold repair on
+macro inputs small. Turning the data macros' clock and address pins to
+the band (`Tiers and channels`_) keeps their clock pins near the band's
+rows, since the data channels have none.
 
-The walk loop is launched and captured by metadata macros, so the four
-metadata macros and the two index macros hang on one branch. A buffer
-between the two metadata channels drives one leaf buffer in each, and the
-loop's uncommon part is those two last stages, which gives the budget's
-10 ps of clock OCV. The macros are balanced with the flops on the same
-tree rather than on a separate one, to keep the hold repair on macro inputs
-small.
+The walk loop is launched and captured by metadata macros, whose clock
+pins are sinks of the tree like any other, so the skew and OCV between
+its launch and capture clocks are those of the tree as built (see
+`Loop timing`_ for how they are counted).
 
 The port budgets count from the mean clock arrival at the port registers,
 so the insertion delay is not charged to them, but the spread of arrival
-among the registers of one edge is. The port registers of each edge are
-therefore placed along it and fed from one branch. Clock gates are placed
-as the last stage before their registers. ``reg_clk`` has a small separate tree
-at the middle of the south band.
+among the registers of one edge is, up to 25.5 ps in the release build
+(sign-off run of release 1.0). ``reg_clk`` has a small separate tree at
+the middle of the south band.
 
 The tree is held to a skew of at most 5% of the period (55.6 ps) over the
 flops and the SRAM clock pins at the slow corner, with extracted wires,
 and its insertion delay is reported without a bound. The release build
-measures 31.7 ps of skew and 267 to 299 ps of insertion delay
-(``runs/``, release build).
+has 41.4 ps of skew (sign-off run of release 1.0) and 267 to 307 ps of
+insertion delay (layout-target check of release 1.3, whose A1 levels keep
+that tree).
 
 Scan
 ~~~~
