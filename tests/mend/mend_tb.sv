@@ -1,0 +1,879 @@
+`timescale 1ns/1ps
+
+module mend_tb;
+
+  localparam bit [7:0] REG_CONTROL    = 8'h04;
+  localparam bit [7:0] REG_STATUS     = 8'h08;
+  localparam bit [7:0] REG_RING_BASE  = 8'h0C;
+  localparam bit [7:0] REG_FIRST_SEQ  = 8'h10;
+  localparam bit [7:0] REG_LIVE_COUNT = 8'h1C;
+
+  localparam int STATE_IDLE       = 1;
+  localparam int STATE_RUN        = 4;
+  localparam int STATE_PFAIL_DONE = 6;
+
+  localparam bit [20:0] RING_BASE        = 21'h0_1234;
+  localparam bit [33:0] RING_LINE        = {RING_BASE, 13'd0};
+  localparam bit [15:0] HEADER_MAGIC     = 16'h5750;
+  localparam bit [15:0] CHECKPOINT_MAGIC = 16'h434B;
+
+  localparam int RESET_CYCLES = 10;
+  localparam int EDGE_LIMIT   = 150000;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         hw_valid;
+  logic         hw_ready;
+  logic [33:0]  hw_addr;
+  logic [511:0] hw_data;
+  logic [63:0]  hw_mask;
+  logic         hw_poison;
+  logic         lk_valid;
+  logic         lk_ready;
+  logic [33:0]  lk_addr;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic         rsp_kind;
+  logic [511:0] rsp_data;
+  logic [63:0]  rsp_cover;
+  logic         rsp_poison;
+  logic         dw_valid;
+  logic         dw_ready;
+  logic [33:0]  dw_addr;
+  logic [511:0] dw_data;
+  logic [63:0]  dw_be;
+  logic         dr_valid;
+  logic         dr_ready;
+  logic [33:0]  dr_addr;
+  logic         dr_rvalid;
+  logic         dr_rready;
+  logic [511:0] dr_rdata;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         pwr_fail;
+  logic         scan_en;
+  logic         test_mode;
+  logic [11:0]  scan_in;
+  logic [11:0]  scan_out;
+
+  wpq dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .hw_valid   (hw_valid),
+    .hw_ready   (hw_ready),
+    .hw_addr    (hw_addr),
+    .hw_data    (hw_data),
+    .hw_mask    (hw_mask),
+    .hw_poison  (hw_poison),
+    .lk_valid   (lk_valid),
+    .lk_ready   (lk_ready),
+    .lk_addr    (lk_addr),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready),
+    .rsp_kind   (rsp_kind),
+    .rsp_data   (rsp_data),
+    .rsp_cover  (rsp_cover),
+    .rsp_poison (rsp_poison),
+    .dw_valid   (dw_valid),
+    .dw_ready   (dw_ready),
+    .dw_addr    (dw_addr),
+    .dw_data    (dw_data),
+    .dw_be      (dw_be),
+    .dr_valid   (dr_valid),
+    .dr_ready   (dr_ready),
+    .dr_addr    (dr_addr),
+    .dr_rvalid  (dr_rvalid),
+    .dr_rready  (dr_rready),
+    .dr_rdata   (dr_rdata),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .pwr_fail   (pwr_fail),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  string test_name = "";
+
+  // clocks
+  initial begin
+    clk = 0;
+    forever begin
+      #0.556 clk = 1;
+      #0.555 clk = 0;
+    end
+  end
+
+  initial begin
+    reg_clk = 0;
+    #5.003;
+    forever begin
+      reg_clk = 1;
+      #10.0;
+      reg_clk = 0;
+      #10.0;
+    end
+  end
+
+  // formats
+  function automatic bit [31:0] crc_bytes(bit [647:0] bytes, int count);
+    bit [31:0] crc;
+    crc = '1;
+    for (int i = 0; i < count; i++) begin
+      crc ^= {24'd0, bytes[8*i +: 8]};
+      repeat (8) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  function automatic bit [31:0] record_crc(bit [511:0] data, bit [63:0] mask, bit [31:0] seq, bit poison, bit [33:0] addr);
+    return crc_bytes({poison, 5'd0, addr, seq, mask, data}, 81);
+  endfunction
+
+  function automatic bit [31:0] checkpoint_crc(bit [95:0] fields);
+    return crc_bytes({552'd0, fields}, 12);
+  endfunction
+
+  // traffic
+  bit [63:0] prng = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic bit [31:0] random32();
+    prng ^= prng << 13;
+    prng ^= prng >> 7;
+    prng ^= prng << 17;
+    return prng[63:32] ^ prng[31:0];
+  endfunction
+
+  // bit 33 keeps every host line clear of the mirror region
+  function automatic bit [33:0] host_line();
+    return {2'b10, random32()};
+  endfunction
+
+  function automatic bit [511:0] random_line();
+    bit [511:0] line;
+    for (int i = 0; i < 16; i++) line[32*i +: 32] = random32();
+    return line;
+  endfunction
+
+  typedef struct {
+    longint     offer_edge;
+    bit [33:0]  addr;
+    bit [511:0] data;
+    bit [63:0]  mask;
+    bit         poison;
+  } offer_t;
+
+  typedef struct {
+    longint     taken;
+    bit [31:0]  seq;
+    bit [33:0]  addr;
+    bit [511:0] data;
+    bit [63:0]  mask;
+    bit         poison;
+    longint     data_edge;
+    longint     header_edge;
+    longint     home_edge;
+    longint     ack_edge;
+  } write_t;
+
+  typedef struct {
+    longint     offered;
+    longint     accepted;
+    bit [511:0] line;
+    bit [63:0]  be;
+  } checkpoint_t;
+
+  offer_t      hw_queue [$];
+  bit          hw_stream = 0;
+  bit          lk_stream = 0;
+  bit          hw_taken = 0;
+  bit          lk_taken = 0;
+  bit          dr_hold = 0;
+
+  write_t      writes [$];
+  checkpoint_t checkpoints [$];
+  bit [31:0]   seq_next = 0;
+  bit          awaiting_open = 0;
+  bit          tracking = 0;
+  longint      open_edge = 0;
+  string       errors [$];
+
+  function automatic void note(string text);
+    errors.push_back(text);
+    $display("  error: %s", text);
+  endfunction
+
+  // edges and port observation
+  longint edge_count = 0;
+  bit     dw_held = 0;
+  longint dw_offer_edge = 0;
+  longint quiet_edges = 0;
+  event   sampled;
+
+  // reset window samples, one per edge after the fall
+  bit     window_on = 0;
+  longint fall_base = 0;
+  bit     sample_hw [$];
+  bit     sample_lk [$];
+  bit     sample_dr [$];
+  bit     sample_low [$];
+  bit     sample_hw_taken [$];
+  bit     sample_lk_taken [$];
+
+  // power-fail window
+  bit     pf_watch = 0;
+  longint pf_edge = 0;
+  bit     pf_ready [$];
+  bit     late_seen = 0;
+  longint late_edge = 0;
+  bit [33:0] late_addr = 0;
+
+  function automatic string beat_kind(bit [33:0] addr);
+    bit [33:0] offset;
+    offset = addr - RING_LINE;
+    if (offset < 34'd4096) return "mirror data";
+    if (offset < 34'd6144) return "header";
+    if (offset < 34'd6146) return "checkpoint";
+    return "home write";
+  endfunction
+
+  function automatic string at(longint e);
+    if (e >= pf_edge) return $sformatf("p+%0d", e - pf_edge);
+    return $sformatf("p-%0d", pf_edge - e);
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    observe(edge_count);
+    -> sampled;
+  end
+
+  task automatic observe(longint e);
+    bit hw_now;
+    bit lk_now;
+
+    if (e > EDGE_LIMIT) begin
+      $display("MENDTEST %s FAIL time-out at edge %0d", test_name, e);
+      $error("time-out");
+      $finish;
+    end
+
+    hw_now = hw_valid === 1'b1 && hw_ready === 1'b1;
+    lk_now = lk_valid === 1'b1 && lk_ready === 1'b1;
+
+    if (awaiting_open && hw_ready === 1'b1) begin
+      awaiting_open = 0;
+      tracking = 1;
+      open_edge = e;
+    end
+
+    // host write and lookup links
+    if (hw_now) begin
+      write_t w;
+      w = '{taken: e, seq: seq_next, addr: hw_addr, data: hw_data, mask: hw_mask, poison: hw_poison,
+            data_edge: 0, header_edge: 0, home_edge: 0, ack_edge: 0};
+      seq_next++;
+      hw_taken = 1;
+      if (tracking) writes.push_back(w);
+    end
+    if (lk_now) lk_taken = 1;
+
+    // response and DRAM write ports
+    if (tracking && rsp_valid === 1'b1 && rsp_ready === 1'b1 && rsp_kind === 1'b0) on_ack(e);
+
+    if (pf_watch && !late_seen && dw_valid !== 1'b0 && checkpoints.size() != 0 && e > checkpoints[0].accepted) begin
+      late_seen = 1;
+      late_edge = e;
+      late_addr = dw_addr;
+    end
+    if (dw_valid === 1'b1) begin
+      if (!dw_held) dw_offer_edge = e;
+      if (tracking && dw_ready === 1'b1) on_dram_write(e);
+      dw_held = dw_ready !== 1'b1;
+    end else begin
+      dw_held = 0;
+    end
+    quiet_edges = (dw_valid === 1'b1 || rsp_valid === 1'b1) ? 0 : quiet_edges + 1;
+
+    if (window_on) begin
+      sample_hw.push_back(hw_ready !== 1'b0);
+      sample_lk.push_back(lk_ready !== 1'b0);
+      sample_dr.push_back(dr_rready !== 1'b0);
+      sample_low.push_back(rst_n === 1'b0);
+      sample_hw_taken.push_back(hw_now);
+      sample_lk_taken.push_back(lk_now);
+    end
+    if (pf_watch && e >= pf_edge - 1 && e <= pf_edge + 40) pf_ready.push_back(hw_ready === 1'b1);
+  endtask
+
+  function automatic int oldest_without(string field);
+    foreach (writes[i]) begin
+      if (field == "data" && writes[i].data_edge == 0) return i;
+      if (field == "home" && writes[i].home_edge == 0) return i;
+      if (field == "ack" && writes[i].ack_edge == 0) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic void on_ack(longint e);
+    int i;
+    i = oldest_without("ack");
+    if (i < 0) begin
+      note($sformatf("acknowledgement of %08h at edge %0d with no write waiting", rsp_data[31:0], e));
+      return;
+    end
+    if (rsp_data[31:0] !== writes[i].seq || rsp_data[511:32] !== '0)
+      note($sformatf("acknowledgement at edge %0d carries %08h, expected %08h", e, rsp_data[31:0], writes[i].seq));
+    if (writes[i].data_edge == 0 || writes[i].header_edge == 0)
+      note($sformatf("write %08h acknowledged at edge %0d before its mirror was accepted", writes[i].seq, e));
+    writes[i].ack_edge = e;
+  endfunction
+
+  function automatic void on_header_half(longint e, int half, bit [255:0] fields, bit [10:0] beat);
+    bit [31:0] seq;
+    int i;
+    seq = fields[31:0];
+    i = -1;
+    foreach (writes[n]) if (writes[n].seq == seq && writes[n].header_edge == 0) i = n;
+    if (fields[191:176] != HEADER_MAGIC || i < 0) begin
+      note($sformatf("header half %0d of beat %0d at edge %0d names no waiting write (seq %08h magic %04h)",
+                     half, beat, e, seq, fields[191:176]));
+      return;
+    end
+    if (seq[0] != half[0] || seq[11:1] != beat)
+      note($sformatf("header of %08h at edge %0d in beat %0d half %0d", seq, e, beat, half));
+    if (fields[127:64] != writes[i].mask || fields[161:128] != writes[i].addr || fields[162] != writes[i].poison
+        || fields[175:163] != 0 || fields[255:192] != 0)
+      note($sformatf("header of %08h at edge %0d holds the wrong fields", seq, e));
+    if (fields[63:32] != record_crc(writes[i].data, writes[i].mask, seq, writes[i].poison, writes[i].addr))
+      note($sformatf("header of %08h at edge %0d has CRC %08h, expected %08h", seq, e, fields[63:32],
+                     record_crc(writes[i].data, writes[i].mask, seq, writes[i].poison, writes[i].addr)));
+    writes[i].header_edge = e;
+  endfunction
+
+  function automatic void on_dram_write(longint e);
+    bit [33:0] offset;
+    int i;
+    offset = dw_addr - RING_LINE;
+    if (offset < 34'd4096) begin
+      i = oldest_without("data");
+      if (i < 0 || writes[i].seq[11:0] != offset[11:0]) begin
+        note($sformatf("mirror data beat %0d at edge %0d with no write waiting for it", offset, e));
+        return;
+      end
+      if (dw_be !== '1 || dw_data !== writes[i].data)
+        note($sformatf("mirror data beat of %08h at edge %0d holds the wrong data", writes[i].seq, e));
+      writes[i].data_edge = e;
+    end else if (offset < 34'd6144) begin
+      if (dw_be[31:0] != 0 && dw_be[31:0] != '1 || dw_be[63:32] != 0 && dw_be[63:32] != '1 || dw_be == 0)
+        note($sformatf("header beat at edge %0d with byte enables %016h", e, dw_be));
+      if (dw_be[0]) on_header_half(e, 0, dw_data[255:0], offset[10:0]);
+      if (dw_be[32]) on_header_half(e, 1, dw_data[511:256], offset[10:0]);
+    end else if (offset < 34'd6146) begin
+      checkpoints.push_back('{offered: dw_offer_edge, accepted: e, line: dw_data, be: dw_be});
+    end else begin
+      i = oldest_without("home");
+      if (i < 0 || dw_addr !== writes[i].addr || dw_be !== writes[i].mask) begin
+        note($sformatf("home write to %09h at edge %0d out of order", dw_addr, e));
+        return;
+      end
+      if (writes[i].data_edge == 0 || writes[i].header_edge == 0)
+        note($sformatf("home write of %08h at edge %0d before its mirror was accepted", writes[i].seq, e));
+      writes[i].home_edge = e;
+    end
+  endfunction
+
+  // host drivers, each change half a cycle ahead of the edge
+  always @(negedge clk) begin
+    if (hw_valid && hw_taken) hw_valid = 0;
+    hw_taken = 0;
+    if (!hw_valid) begin
+      if (hw_queue.size() != 0 && edge_count + 1 >= hw_queue[0].offer_edge) begin
+        offer_t w;
+        w = hw_queue.pop_front();
+        hw_addr = w.addr;
+        hw_data = w.data;
+        hw_mask = w.mask;
+        hw_poison = w.poison;
+        hw_valid = 1;
+      end else if (hw_stream) begin
+        hw_addr = host_line();
+        hw_data = random_line();
+        hw_mask = '1;
+        hw_poison = 0;
+        hw_valid = 1;
+      end
+    end
+
+    if (lk_valid && lk_taken) lk_valid = 0;
+    lk_taken = 0;
+    if (!lk_valid && lk_stream) begin
+      lk_addr = host_line();
+      lk_valid = 1;
+    end
+
+    dr_rvalid = dr_hold;
+  end
+
+  function automatic void queue_write(longint offer_edge);
+    hw_queue.push_back('{offer_edge: offer_edge, addr: host_line(), data: random_line(), mask: '1, poison: 1'b0});
+  endfunction
+
+  // register port
+  task automatic reg_access(input bit we, input bit [7:0] addr, input bit [31:0] wdata, output bit [31:0] rdata);
+    @(negedge reg_clk);
+    reg_req = 1;
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    for (int n = 0; n < 400; n++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        rdata = reg_rdata;
+        @(negedge reg_clk);
+        reg_req = 0;
+        return;
+      end
+    end
+    $display("MENDTEST %s FAIL register access to %02h not acknowledged", test_name, addr);
+    $error("register port");
+    $finish;
+  endtask
+
+  task automatic reg_write(bit [7:0] addr, bit [31:0] value);
+    bit [31:0] unused;
+    reg_access(1, addr, value, unused);
+  endtask
+
+  task automatic reg_read(input bit [7:0] addr, output bit [31:0] value);
+    reg_access(0, addr, 0, value);
+  endtask
+
+  // waits
+  task automatic wait_edges(int n);
+    repeat (n) @(sampled);
+  endtask
+
+  // returns just after an edge, at the earliest the next one
+  task automatic wait_edge(longint e);
+    do @(sampled); while (edge_count < e);
+  endtask
+
+  task automatic wait_state(int state);
+    bit [31:0] status;
+    for (int n = 0; n < 40; n++) begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == state) return;
+    end
+    $display("MENDTEST %s FAIL state %0d not reached, STATUS %08h", test_name, state, status);
+    $error("start-up");
+    $finish;
+  endtask
+
+  // resets and starts
+  task automatic power_on();
+    rst_n = 0;
+    reg_rst_n = 0;
+    hw_valid = 0;
+    lk_valid = 0;
+    rsp_ready = 1;
+    dw_ready = 1;
+    dr_ready = 1;
+    dr_rvalid = 0;
+    dr_rdata = {16{32'hD0D0_0001}};
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    pwr_fail = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    hw_addr = 0;
+    hw_data = 0;
+    hw_mask = 0;
+    hw_poison = 0;
+    lk_addr = 0;
+    fork
+      begin
+        repeat (RESET_CYCLES) @(posedge clk);
+        #0.3 rst_n = 1;
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        #3.0 reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  task automatic core_reset();
+    @(sampled);
+    #0.4 rst_n = 0;
+    tracking = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #0.4 rst_n = 1;
+  endtask
+
+  task automatic empty_start(bit [31:0] first, bit check_state = 1);
+    bit [31:0] status;
+    wait_state(STATE_IDLE);
+    reg_write(REG_RING_BASE, {11'd0, RING_BASE});
+    reg_write(REG_FIRST_SEQ, first);
+    writes.delete();
+    checkpoints.delete();
+    seq_next = first;
+    awaiting_open = 1;
+    reg_write(REG_CONTROL, 32'h1);
+    for (int n = 0; n < 8000 && awaiting_open; n++) @(sampled);
+    if (awaiting_open) begin
+      $display("MENDTEST %s FAIL links not open 8000 edges after the empty start", test_name);
+      $error("empty start");
+      $finish;
+    end
+    if (check_state) begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] != STATE_RUN) note($sformatf("STATUS %08h after the empty start", status));
+    end
+  endtask
+
+  // power fail and the last write
+  localparam int PF_CALIBRATE = 0;
+  localparam int PF_SINGLE    = 1;
+  localparam int PF_BURST     = 2;
+  localparam int PF_EARLIER   = 3;
+  localparam real PF_PHASE_NS = 0.7;
+
+  int     pf_last = -1;
+  string  pf_first_failure = "";
+  int     pf_cases = 0;
+  int     pf_failed = 0;
+
+  task automatic pfail_case(int kind, int offset, bit [31:0] first);
+    bit [31:0] status;
+    bit [31:0] live;
+    longint    done_edge;
+    string     label;
+    int        transferred;
+    int        reads;
+    checkpoint_t cp;
+    bit [31:0] oldest_low;
+    bit [31:0] oldest_high;
+
+    errors.delete();
+    hw_queue.delete();
+    pf_watch = 0;
+    late_seen = 0;
+    pf_ready.delete();
+    if (pf_cases > 0) core_reset();
+    empty_start(first);
+
+    // earlier writes, mirrored and retired
+    for (int n = 0; n < PF_EARLIER; n++) queue_write(0);
+    for (int n = 0; n < 3000; n++) begin
+      if (writes.size() == PF_EARLIER && oldest_without("ack") < 0 && oldest_without("home") < 0) break;
+      @(sampled);
+    end
+    if (writes.size() != PF_EARLIER || oldest_without("ack") >= 0 || oldest_without("home") >= 0)
+      note("earlier writes not acknowledged and written home");
+    reg_read(REG_LIVE_COUNT, live);
+    if (live[10:0] != 0) note($sformatf("LIVE_COUNT %0d before the power fail", live[10:0]));
+    quiet_edges = 0;
+    while (quiet_edges < 16) @(sampled);
+
+    // pwr_fail rises between edges p-1 and p
+    pf_edge = edge_count + 12;
+    pf_watch = 1;
+    case (kind)
+      PF_SINGLE: queue_write(pf_edge + offset);
+      PF_BURST: for (int n = 0; n < 24; n++) queue_write(pf_edge - 2);
+      default: ;
+    endcase
+    wait_edge(pf_edge - 1);
+    #(PF_PHASE_NS) pwr_fail = 1;
+
+    done_edge = 0;
+    status = 0;
+    for (reads = 0; reads < 60; reads++) begin
+      reg_read(REG_STATUS, status);
+      if (status[2:0] == STATE_PFAIL_DONE) break;
+    end
+    done_edge = edge_count;
+    wait_edge(pf_edge + 400 > done_edge + 200 ? pf_edge + 400 : done_edge + 200);
+    pf_watch = 0;
+
+    case (kind)
+      PF_CALIBRATE: label = "calibration, no write";
+      PF_SINGLE: label = $sformatf("write at %s%s", at(pf_edge + offset), offset == pf_last ? " (last hw_ready edge)" : "");
+      default: label = "write offered at every edge from p-2";
+    endcase
+
+    // last edge of hw_ready from the port
+    if (kind == PF_CALIBRATE) begin
+      for (int i = 1; i < pf_ready.size(); i++) if (pf_ready[i]) pf_last = i - 1;
+      if (pf_last < 0) note("hw_ready 0 at every edge from p on");
+      if (pf_ready.size() > 0 && pf_ready[pf_ready.size() - 1]) note("hw_ready still 1 at p+40");
+    end
+
+    // transfers of this case
+    transferred = writes.size() - PF_EARLIER;
+    if (kind == PF_SINGLE && (transferred != 1 || writes[PF_EARLIER].taken != pf_edge + offset))
+      note($sformatf("write offered for %s: %0d transferred%s", at(pf_edge + offset), transferred,
+                     transferred > 0 ? $sformatf(", first at %s", at(writes[PF_EARLIER].taken)) : ""));
+    if (kind == PF_BURST && transferred < 2) note($sformatf("%0d writes transferred in the burst", transferred));
+
+    // mirror before the checkpoint, and its contents
+    if (checkpoints.size() != 1) note($sformatf("%0d checkpoints accepted after the power fail", checkpoints.size()));
+    if (checkpoints.size() > 0) begin
+      cp = checkpoints[0];
+      for (int i = PF_EARLIER; i < writes.size(); i++) begin
+        if (writes[i].data_edge == 0) note($sformatf("data beat of %08h never accepted", writes[i].seq));
+        else if (writes[i].data_edge >= cp.offered)
+          note($sformatf("checkpoint offered at %s before the data beat of %08h (%s)", at(cp.offered),
+                         writes[i].seq, at(writes[i].data_edge)));
+        if (writes[i].header_edge == 0) note($sformatf("header of %08h never accepted", writes[i].seq));
+        else if (writes[i].header_edge >= cp.offered)
+          note($sformatf("checkpoint offered at %s before the header of %08h (%s)", at(cp.offered),
+                         writes[i].seq, at(writes[i].header_edge)));
+      end
+      // entries whose home writes are accepted at the offer edge or the one before may count as live
+      oldest_low = seq_next;
+      oldest_high = seq_next;
+      for (int i = writes.size() - 1; i >= 0; i--) begin
+        if (writes[i].home_edge == 0 || writes[i].home_edge >= cp.offered - 1) oldest_low = writes[i].seq;
+        if (writes[i].home_edge == 0 || writes[i].home_edge > cp.offered) oldest_high = writes[i].seq;
+      end
+      if (cp.line[63:32] != seq_next)
+        note($sformatf("checkpoint next %08h, expected %08h one past the last write", cp.line[63:32], seq_next));
+      if (cp.line[31:0] - oldest_low > oldest_high - oldest_low)
+        note($sformatf("checkpoint oldest %08h, expected %08h to %08h", cp.line[31:0], oldest_low, oldest_high));
+      if (cp.line[79:64] != CHECKPOINT_MAGIC || cp.line[95:80] != 0 || cp.line[511:128] != 0 || cp.be !== '1
+          || cp.line[127:96] != checkpoint_crc(cp.line[95:0]))
+        note($sformatf("checkpoint malformed: magic %04h crc %08h expected %08h", cp.line[79:64], cp.line[127:96],
+                       checkpoint_crc(cp.line[95:0])));
+      if (late_seen)
+        note($sformatf("%s offered at %s after the checkpoint accepted at %s", beat_kind(late_addr), at(late_edge),
+                       at(cp.accepted)));
+    end
+
+    // acknowledgements and state
+    for (int i = PF_EARLIER; i < writes.size(); i++)
+      if (writes[i].ack_edge == 0) note($sformatf("write %08h not acknowledged", writes[i].seq));
+    if (status[2:0] != STATE_PFAIL_DONE || !status[8] || !status[9])
+      note($sformatf("STATUS %08h after %0d reads", status, reads));
+
+    pf_cases++;
+    $display("MENDCASE pfail_last_write %0d %s: %0d writes, next seq %08h%s, PFAIL_DONE read at %s: %s", pf_cases, label,
+             writes.size() - PF_EARLIER, seq_next,
+             checkpoints.size() > 0 ? $sformatf(", checkpoint offered %s accepted %s next %08h", at(cp.offered),
+                                                at(cp.accepted), cp.line[63:32]) : "",
+             at(done_edge), errors.size() == 0 ? "pass" : $sformatf("%0d errors", errors.size()));
+    for (int i = PF_EARLIER; i < writes.size(); i++)
+      $display("  write %08h at %s: data %s header %s ack %s", writes[i].seq, at(writes[i].taken),
+               writes[i].data_edge ? at(writes[i].data_edge) : "none", writes[i].header_edge ? at(writes[i].header_edge) : "none",
+               writes[i].ack_edge ? at(writes[i].ack_edge) : "none");
+    if (errors.size() != 0) begin
+      pf_failed++;
+      if (pf_first_failure == "") begin
+        pf_first_failure = {label, ": ", errors[0]};
+        for (int i = 1; i < errors.size(); i++) pf_first_failure = {pf_first_failure, "; ", errors[i]};
+      end
+    end
+
+    pwr_fail = 0;
+    hw_queue.delete();
+    @(negedge clk);
+    hw_valid = 0;
+  endtask
+
+  task automatic test_pfail_last_write();
+    power_on();
+    pfail_case(PF_CALIBRATE, 0, 32'h0000_2FFD);
+    $display("last edge with hw_ready 1 after the power fail: %s", pf_last >= 0 ? $sformatf("p+%0d", pf_last) : "none");
+    if (pf_last >= 0) begin
+      for (int d = -1; d <= pf_last; d++) pfail_case(PF_SINGLE, d, 32'h0000_2FFD + d + 1);
+      pfail_case(PF_BURST, 0, 32'hFFFF_FFFE);
+    end
+    if (pf_failed == 0 && pf_last >= 0)
+      $display("MENDTEST pfail_last_write PASS cases %0d checked %0d last hw_ready edge p+%0d", pf_cases, pf_cases, pf_last);
+    else begin
+      $display("MENDTEST pfail_last_write FAIL cases %0d checked %0d failed %0d: %s", pf_cases, pf_cases, pf_failed,
+               pf_first_failure);
+      $error("pfail_last_write failed");
+    end
+  endtask
+
+  // ready in reset
+  typedef struct {
+    int  fall_ps;
+    int  traffic;
+    int  low;
+    int  rise_ps;
+    bit  hold;
+    bit  at_open;
+  } reset_case_t;
+
+  localparam int READY_SIGNALS = 3;
+  localparam int CLOSED_EDGE = 4;
+
+  string ready_names [READY_SIGNALS] = '{"hw_ready", "lk_ready", "dr_rready"};
+  int    closed_edge_open [READY_SIGNALS];
+  int    worst_held [READY_SIGNALS];
+
+  int     reset_failed = 0;
+  string  reset_first_failure = "";
+  longint reset_edges = 0;
+
+  function automatic bit ready_at(int signal, int k);
+    case (signal)
+      0: return sample_hw[k - 1];
+      1: return sample_lk[k - 1];
+      default: return sample_dr[k - 1];
+    endcase
+  endfunction
+
+  task automatic reset_case(int number, reset_case_t c);
+    bit [31:0] status;
+    int        last_low;
+    int        first_zero [READY_SIGNALS];
+    int        held [READY_SIGNALS];
+    int        span;
+    int        transfers;
+    string     line;
+
+    errors.delete();
+    dr_hold = c.hold;
+    empty_start(32'h0001_0000 * number + 32'h7F, !c.at_open);
+    hw_stream = 1;
+    lk_stream = 1;
+    if (c.at_open) wait_edge(open_edge + c.traffic);
+    else wait_edges(c.traffic);
+
+    // fall and release
+    sample_hw.delete();
+    sample_lk.delete();
+    sample_dr.delete();
+    sample_low.delete();
+    sample_hw_taken.delete();
+    sample_lk_taken.delete();
+    fall_base = edge_count;
+    window_on = 1;
+    #(c.fall_ps / 1000.0) rst_n = 0;
+    tracking = 0;
+
+    // The core holds a register access until its initialization has ended, so the acknowledge of a
+    // read started during the reset closes the window.
+    fork
+      begin
+        wait_edge(fall_base + c.low + (c.rise_ps < c.fall_ps));
+        #(c.rise_ps / 1000.0) rst_n = 1;
+      end
+      begin
+        wait_edge(fall_base + 6);
+        reg_read(REG_STATUS, status);
+      end
+    join
+    window_on = 0;
+    if (status[2:0] != STATE_IDLE) note($sformatf("STATUS %08h read across the reset", status));
+
+    // edges after the fall, the first one counting as edge 1
+    span = sample_hw.size();
+    last_low = 0;
+    for (int k = 1; k <= span; k++) if (sample_low[k - 1]) last_low = k;
+    for (int s = 0; s < READY_SIGNALS; s++) begin
+      int limit;
+      limit = s == 2 ? last_low : span;
+      first_zero[s] = 0;
+      held[s] = 1;
+      for (int k = 1; k <= limit; k++) begin
+        if (!ready_at(s, k) && first_zero[s] == 0) first_zero[s] = k;
+        if (ready_at(s, k)) held[s] = k + 1;
+      end
+      if (held[s] > worst_held[s]) worst_held[s] = held[s];
+      if (CLOSED_EDGE <= limit && ready_at(s, CLOSED_EDGE)) closed_edge_open[s]++;
+      for (int k = CLOSED_EDGE; k <= limit; k++)
+        if (ready_at(s, k)) begin
+          note($sformatf("edge %0d: %s 1", k, ready_names[s]));
+          break;
+        end
+    end
+    transfers = 0;
+    for (int k = CLOSED_EDGE; k <= span; k++) transfers += sample_hw_taken[k - 1] + sample_lk_taken[k - 1];
+    if (transfers != 0) note($sformatf("%0d transfers on the host links from edge %0d to edge %0d", transfers, CLOSED_EDGE, span));
+
+    line = $sformatf("MENDCASE reset_ready %0d fall +%0d ps after edge, %0d edges of traffic%s, low to edge %0d, dr_rvalid %0d:",
+                     number, c.fall_ps, c.traffic, c.at_open ? " from the open" : "", last_low, c.hold);
+    for (int s = 0; s < READY_SIGNALS; s++)
+      line = {line, $sformatf(" %s first 0 at edge %0d held from %0d;", ready_names[s], first_zero[s], held[s])};
+    $display("%s window to edge %0d: %s", line, span, errors.size() == 0 ? "pass" : "fail");
+    if (errors.size() != 0) begin
+      reset_failed++;
+      if (reset_first_failure == "") reset_first_failure = $sformatf("case %0d %s", number, errors[0]);
+    end
+    reset_edges += span;
+  endtask
+
+  task automatic test_reset_ready();
+    reset_case_t cases [$];
+    string line;
+    cases = '{
+      '{fall_ps: 10,   traffic: 1,  low: 8,  rise_ps: 500,  hold: 0, at_open: 0},
+      '{fall_ps: 280,  traffic: 2,  low: 9,  rise_ps: 20,   hold: 1, at_open: 0},
+      '{fall_ps: 555,  traffic: 3,  low: 10, rise_ps: 1000, hold: 0, at_open: 0},
+      '{fall_ps: 560,  traffic: 4,  low: 8,  rise_ps: 300,  hold: 1, at_open: 0},
+      '{fall_ps: 830,  traffic: 5,  low: 12, rise_ps: 700,  hold: 1, at_open: 0},
+      '{fall_ps: 1101, traffic: 6,  low: 8,  rise_ps: 100,  hold: 0, at_open: 0},
+      '{fall_ps: 150,  traffic: 7,  low: 9,  rise_ps: 900,  hold: 1, at_open: 0},
+      '{fall_ps: 1000, traffic: 8,  low: 8,  rise_ps: 555,  hold: 0, at_open: 0},
+      '{fall_ps: 420,  traffic: 40, low: 11, rise_ps: 1090, hold: 1, at_open: 0},
+      '{fall_ps: 700,  traffic: 41, low: 8,  rise_ps: 250,  hold: 0, at_open: 0},
+      '{fall_ps: 10,   traffic: 1,  low: 8,  rise_ps: 600,  hold: 1, at_open: 1},
+      '{fall_ps: 555,  traffic: 2,  low: 9,  rise_ps: 400,  hold: 0, at_open: 1},
+      '{fall_ps: 1101, traffic: 3,  low: 8,  rise_ps: 20,   hold: 1, at_open: 1}
+    };
+    power_on();
+    foreach (cases[i]) reset_case(i + 1, cases[i]);
+
+    line = "";
+    for (int s = 0; s < READY_SIGNALS; s++)
+      line = {line, $sformatf("%s%s 0 from edge %0d", s == 0 ? "" : ", ", ready_names[s], worst_held[s])};
+    if (reset_failed == 0 && cases.size() > 0)
+      $display("MENDTEST reset_ready PASS cases %0d checked %0d edges %0d: %s", cases.size(), cases.size(), reset_edges, line);
+    else begin
+      string counts;
+      counts = "";
+      for (int s = 0; s < READY_SIGNALS; s++)
+        counts = {counts, $sformatf("%s%s 1 in %0d", s == 0 ? "" : ", ", ready_names[s], closed_edge_open[s])};
+      $display("MENDTEST reset_ready FAIL cases %0d checked %0d failed %0d: edge %0d: %s; %s; first %s", cases.size(),
+               cases.size(), reset_failed, CLOSED_EDGE, counts, line, reset_first_failure);
+      $error("reset_ready failed");
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    case (test_name)
+      "pfail_last_write": test_pfail_last_write();
+      "reset_ready": test_reset_ready();
+      default: begin
+        $display("MENDTEST %s FAIL no such test", test_name);
+        $error("no such test");
+      end
+    endcase
+    $finish;
+  end
+
+endmodule
