@@ -22,6 +22,27 @@
      end
    end
  
+--- a/rtl/pfail_ctrl.sv
++++ b/rtl/pfail_ctrl.sv
+@@ -10,6 +10,7 @@
+ 
+   // work still to finish
+   input  logic                writes_waiting,
++  input  logic                write_link_ready,
+   input  logic                slot_waiting,
+   input  logic                mirror_idle,
+   input  logic                port_busy,
+@@ -118,7 +119,9 @@
+   // After a power fail a periodic checkpoint goes out alone only while the drain runs for a waiting
+   // write. The final one waits for a home write that has made a periodic one due.
+   assign periodic_ready = periodic_pending & (~failed | (loaded & writes_waiting));
+-  assign final_ready = final_pending & failed & ~writes_waiting & mirror_idle & ~(checkpoint_owed & ~periodic_pending);
++  // hw_ready is a register, so a write can still be transferred in the cycle after the links close
++  assign final_ready = final_pending & failed & ~writes_waiting & ~write_link_ready & mirror_idle &
++                       ~(checkpoint_owed & ~periodic_pending);
+   assign checkpoint_valid = ~in_flight & (periodic_ready | final_ready);
+   assign checkpoint_addr = {ring_base, 2'b11, 10'd0, write_slot};
+   assign checkpoint_fields = {16'd0, CHECKPOINT_MAGIC, next_seq, oldest_seq};
 --- a/rtl/replay_engine.sv
 +++ b/rtl/replay_engine.sv
 @@ -210,7 +210,8 @@
@@ -36,13 +57,11 @@
        end else if (dr_ready) begin
 --- a/rtl/wpq.sv
 +++ b/rtl/wpq.sv
-@@ -767,7 +767,8 @@
-     .ring_base           (ring_base),
+@@ -768,6 +768,7 @@
      .pwr_fail            (pwr_fail_seen),
      .startup_state       (startup_state),
--    .writes_waiting      (write_valid[0]),
-+    // a write can still be transferred in the cycle after the links close
-+    .writes_waiting      (write_valid[0] | hw_ready),
+     .writes_waiting      (write_valid[0]),
++    .write_link_ready    (hw_ready),
      .slot_waiting        (slot_wait),
      .mirror_idle         (mirror_idle),
      .port_busy           (port_busy),
