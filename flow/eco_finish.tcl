@@ -47,8 +47,12 @@ foreach name [split [string trim [read $stream]] \n] {
 close $stream
 report_checks -to $new_pins -path_delay min -group_path_count 6 -format full_clock_expanded -digits 3 \
   > $report_dir/eco_new_cells_hold.rpt
-report_checks -from $new_clocks -path_delay min -group_path_count 6 -format full_clock_expanded -digits 3 \
-  > $report_dir/eco_new_cells_hold_from.rpt
+
+# a change without new registers has no new clock pins to start from
+if {[llength $new_clocks] > 0} {
+  report_checks -from $new_clocks -path_delay min -group_path_count 6 -format full_clock_expanded -digits 3 \
+    > $report_dir/eco_new_cells_hold_from.rpt
+}
 
 report_tns > $report_dir/6_final_summary.rpt
 report_wns >> $report_dir/6_final_summary.rpt

@@ -799,6 +799,57 @@ def main():
                     current[key] = output
         return saved
 
+    # a change without new registers takes its terms from the routed netlist: the nets that
+    # carry the inputs at the edge of what the new netlist computes afresh, most shared first
+    def term_source(net):
+        if net.startswith("eco_net_"):
+            return True
+        driver = routed.drivers.get(net)
+        if driver is None:
+            return False
+        if driver[0] is None:
+            return net in routed.ports
+        return routed.kind(driver[0]) in ("comb", "flop", "macro") and \
+            not routed.insts[driver[0]][0].startswith("TIE")
+
+    def routed_equal(net):
+        value = new_values.get(net)
+        found = [c for c in plan.by_value.get(value, ()) if plan.values[c] == value and term_source(c)]
+        return min(found, key=rank) if found else None
+
+    def edge_terms(key):
+        found = set()
+        seen = set()
+        stack = [new_ends[new_key[key]]]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = new.drivers.get(net)
+            if driver is None or driver[0] is None or new.kind(driver[0]) != "comb":
+                continue
+            master, pins = new.insts[driver[0]]
+            for pin in new.cells[master]["inputs"]:
+                if pin in pins:
+                    equal = routed_equal(pins[pin])
+                    if equal:
+                        found.add(equal)
+                    else:
+                        stack.append(pins[pin])
+        return found
+
+    if not plan.flops and mismatches():
+        shared = defaultdict(int)
+        for key in mismatches():
+            if key in new_key:
+                for net in edge_terms(key):
+                    shared[net] += 1
+        found = sorted(shared, key=lambda net: (-shared[net], rank(net)))[:32]
+        terms += [net for net in found if net not in terms]
+        print(f"eco_patch: {len(found)} terms from the routed netlist: " +
+              " ".join(f"{net}({shared[net]})" for net in found[:12]))
+
     refused = set()
     while True:
         wrong = mismatches()
@@ -812,7 +863,14 @@ def main():
                 if any(not ((target[key] ^ plan.values[current[key]]) & (mask ^ active)) for key in wrong):
                     choices.append((term, operation))
         candidates = []
-        for net in sorted(fan_in([current[key] for key in wrong], 10)):
+        # a net can fix an endpoint only where it changes at every pattern at which that
+        # endpoint differs
+        differences = {target[key] ^ plan.values[current[key]] for key in wrong}
+        # a fix of them all lies behind each of them, so a spread sample bounds the search
+        sample = sorted(wrong)
+        if not plan.flops:
+            sample = sample[::max(1, len(sample) // 16)]
+        for net in sorted(fan_in([current[key] for key in sample], 10)):
             name = routed.driver_cell(net)
             if name is None or routed.kind(name) != "comb" or net in plan.rewired or net in cone_nets:
                 continue
@@ -823,6 +881,9 @@ def main():
                 master, invert, acts_on_one, function = operations[operation]
                 value = function(plan.values[net], plan.values[term])
                 if value == plan.values[net]:
+                    continue
+                delta = value ^ plan.values[net]
+                if not plan.flops and not any(not (difference & ~delta) for difference in differences):
                     continue
                 changed = trial(net, value)
                 fixed, broken, agree = score(changed)
