@@ -513,8 +513,9 @@ class Prover:
 class Plan:
     """The routed netlist with the edits applied so far, and the values of its nets."""
 
-    def __init__(self, routed, values, mask):
+    def __init__(self, routed, values, mask, prefix):
         self.routed = routed
+        self.prefix = prefix
         self.values = dict(values)
         self.mask = mask
         self.cells = []
@@ -529,7 +530,7 @@ class Plan:
 
     def net(self, value):
         self.count += 1
-        name = f"eco_net_{self.count}"
+        name = f"{self.prefix}_net_{self.count}"
         self.values[name] = value
         self.by_value[value].append(name)
         return name
@@ -562,6 +563,7 @@ def main():
     parser.add_argument("--revision", required=True, help="suffix of new registers whose name is taken")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     parser.add_argument("--names", help="file of register names: the routed one, then the new netlist's")
+    parser.add_argument("--prefix", default="eco", help="prefix of the names of new cells and nets")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--abc", default="yosys-abc", help="ABC, for the combinational check")
     options = parser.parse_args()
@@ -619,11 +621,11 @@ def main():
         buffered = 1
         if driver and driver[0] is not None and routed.kind(driver[0]) == "comb":
             buffered = 0 if len(routed.cells[routed.insts[driver[0]][0]]["inputs"]) > 1 else 1
-        return (net.startswith("eco_net_"), buffered, len(routed.loads.get(net, ())), net)
+        return (net.startswith(f"{options.prefix}_net_"), buffered, len(routed.loads.get(net, ())), net)
 
     def build(banned):
         """The new registers and their cones, on routed nets whose values agree."""
-        plan = Plan(routed, routed_values, mask)
+        plan = Plan(routed, routed_values, mask, options.prefix)
         flop_net = {}
         for name in added:
             flop_net[name] = (flop_names[name], plan.net(new_values[new.insts[name][1]["QN"]]))
@@ -631,7 +633,7 @@ def main():
 
         def usable(net):
             driver = routed.drivers.get(net)
-            if net.startswith("eco_net_"):
+            if net.startswith(f"{options.prefix}_net_"):
                 return True
             if driver is None or net in routed.ports or net in plan.rewired:
                 return False
@@ -642,7 +644,7 @@ def main():
             value = new_values[net]
             for candidate in sorted(set(plan.by_value.get(value, ())), key=rank):
                 if plan.values[candidate] == value and usable(candidate) and (net, candidate) not in banned:
-                    if not candidate.startswith("eco_net_"):
+                    if not candidate.startswith(f"{options.prefix}_net_"):
                         reused[net] = candidate
                     return candidate
             driver = new.drivers.get(net)
@@ -802,7 +804,7 @@ def main():
     # a change without new registers takes its terms from the routed netlist: the nets that
     # carry the inputs at the edge of what the new netlist computes afresh, most shared first
     def term_source(net):
-        if net.startswith("eco_net_"):
+        if net.startswith(f"{options.prefix}_net_"):
             return True
         driver = routed.drivers.get(net)
         if driver is None:
@@ -953,7 +955,7 @@ def main():
             for net in set(plan.reused) - saved[1]:
                 del plan.reused[net]
             for count in range(saved[2] + 1, plan.count + 1):
-                name = f"eco_net_{count}"
+                name = f"{options.prefix}_net_{count}"
                 plan.by_value[plan.values.pop(name)].remove(name)
             plan.count = saved[2]
             banned.add(pairs[failed])
@@ -984,7 +986,7 @@ def main():
         edited = apply(routed, plan)
         edited_ends = edited.endpoints()
         edited_index = {name: index for index, name in enumerate(edited.order())}
-        touched = [net for net in edited.drivers if net.startswith("eco_net_")]
+        touched = [net for net in edited.drivers if net.startswith(f"{options.prefix}_net_")]
         touched += [pins["A"] for net, master, pins, loads in plan.inserts]
         behind = set(touched)
         for name in tfo(edited, touched, edited_index):
@@ -1043,6 +1045,7 @@ def routed_clock_neighbours(routed, new, name):
 
 def apply(routed, plan):
     """A copy of the routed netlist with the planned edits."""
+    prefix = plan.prefix
     edited = Netlist.__new__(Netlist)
     edited.cells = routed.cells
     edited.ports = routed.ports
@@ -1052,9 +1055,9 @@ def apply(routed, plan):
             if name is None:
                 sys.exit(f"eco_patch: {net} drives a port, which an inserted gate cannot take over")
             edited.insts[name][1][pin] = pins["Y"]
-        edited.insts[f"eco_term_{index}"] = (master, dict(pins))
+        edited.insts[f"{prefix}_term_{index}"] = (master, dict(pins))
     for index, (master, pins) in enumerate(plan.cells, 1):
-        edited.insts[f"eco_cell_{index}"] = (master, {p: n for p, n in pins.items() if n})
+        edited.insts[f"{prefix}_cell_{index}"] = (master, {p: n for p, n in pins.items() if n})
     for flop, master, data, output, neighbours in plan.flops:
         edited.insts[flop] = (master, {"D": data, "QN": output})
     for inst, pin, net in plan.endpoints:
@@ -1084,14 +1087,15 @@ def write(path, plan):
     def pins_list(pins):
         return " ".join(f"{pin} {tcl_word(net) if net else '{}'}" for pin, net in sorted(pins.items()))
 
+    prefix = plan.prefix
     lines = ["set eco_cells {"]
     for index, (master, pins) in enumerate(plan.cells, 1):
-        lines.append(f"  {{eco_cell_{index} {master} {{{pins_list(pins)}}}}}")
+        lines.append(f"  {{{prefix}_cell_{index} {master} {{{pins_list(pins)}}}}}")
     lines.append("}")
     lines.append("set eco_inserts {")
     for index, (net, master, pins, loads) in enumerate(plan.inserts, 1):
         moved = " ".join(f"{tcl_word(name)} {pin}" for name, pin in sorted(loads))
-        lines.append(f"  {{eco_term_{index} {master} {{{pins_list(pins)}}} {{{moved}}}}}")
+        lines.append(f"  {{{prefix}_term_{index} {master} {{{pins_list(pins)}}} {{{moved}}}}}")
     lines.append("}")
     lines.append("set eco_flops {")
     for flop, master, data, output, neighbours in plan.flops:
