@@ -1,10 +1,12 @@
-# stepping A1: a metal-only change of both 900 MHz revisions, each on its routed A0 database;
+# stepping A1: a metal-only change of both 900 MHz revisions, each on its mended routed A0 database;
 # its sources, synthesis and equivalence reuse the revision's rules with its own folder and patches
-A1_DIR := build/a1
+A1_DIR := build/mend/a1
+A1_A0_BASE := build/mend/base/flow
+A1_A0_POISON := build/mend/poison/flow
 A1_POISON_DIR := $(A1_DIR)/poison
 A1_base_DIR := $(A1_DIR)
 A1_poison_DIR := $(A1_POISON_DIR)
-A1_PATCHES := eco/a1/rtl.patch eco/a1/tb.patch
+A1_PATCHES := eco/a1/rtl.patch eco/a1/tb.patch eco/mend/rtl.patch
 A1_POISON_PATCHES := $(wildcard eco/poison/*.patch) $(A1_PATCHES)
 A1_EDIT := eco/a1/metal.tcl
 A1_REFUSAL_DIR := $(A1_DIR)/refusal
@@ -17,7 +19,9 @@ a1_make = $(MAKE) --no-print-directory ECO_NAMES=/dev/null $(if $(filter poison,
 .PHONY: a1-bench-on-a0 a1-mutants a1-mutants-bad a1-paths a1 a1-sources a1-synth a1-views a1-sum a1-legs a1-masks a1-masks-base a1-masks-poison a1-boundary a1-boundary-bad metal-eco-refusal equivalence-a1 check-own-a1 \
 	signoff-a1 signoff-a1-base signoff-a1-poison
 
-a1: $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
+a1:
+	$(MAKE) --no-print-directory GRADE= mend
+	$(MAKE) --no-print-directory $(A1_DIR)/flow/final.gds $(A1_POISON_DIR)/flow/final.gds
 
 a1-sources:
 	$(call a1_make,base) poison-sources
@@ -75,14 +79,14 @@ $(1)/flow/final.gds: $(1)/flow/final.def flow/merge_gds.py
 endif
 endef
 
-$(eval $(call metal_level,$(A1_DIR),build/flow))
-$(eval $(call metal_level,$(A1_POISON_DIR),build/eco/poison/flow))
+$(eval $(call metal_level,$(A1_DIR),$(A1_A0_BASE)))
+$(eval $(call metal_level,$(A1_POISON_DIR),$(A1_A0_POISON)))
 
 # the legs between the change's cells and each spare group, on both A0 layouts before the edit
-a1-legs: build/flow/final.def build/eco/poison/flow/final.def
+a1-legs: $(A1_A0_BASE)/final.def $(A1_A0_POISON)/final.def
 	@mkdir -p $(A1_DIR)/legs/base $(A1_DIR)/legs/poison
 	for level in base poison; do \
-		def=$$(test $$level = base && echo build/flow/final.def || echo build/eco/poison/flow/final.def); \
+		def=$$(test $$level = base && echo $(A1_A0_BASE)/final.def || echo $(A1_A0_POISON)/final.def); \
 		PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(A1_DIR)/legs/$$level THREADS=$(TOOL_THREADS) SDC=constraints/wpq.sdc \
 			BASE_DEF=$$def REPORT=$(A1_DIR)/legs/legs_$$level.txt $(PNR_TOOL) -exit scripts/a1_legs.tcl \
 			> $(A1_DIR)/legs/$$level/legs.log 2>&1 || { tail -5 $(A1_DIR)/legs/$$level/legs.log; exit 1; }; \
@@ -92,8 +96,8 @@ a1-legs: build/flow/final.def build/eco/poison/flow/final.def
 # the masks of the stepping, from a layer-by-layer comparison of each A1 GDS with its A0 GDS;
 # the base layers and everything above M5 must not differ
 A1_FIXED_LAYERS := base,V5,M6,V6,M7,V7,M8,V8,M9
-a1_base_A0_GDS := build/flow/final.gds
-a1_poison_A0_GDS := build/eco/poison/flow/final.gds
+a1_base_A0_GDS := $(A1_A0_BASE)/final.gds
+a1_poison_A0_GDS := $(A1_A0_POISON)/final.gds
 
 a1-masks: a1-masks-base a1-masks-poison
 
@@ -106,9 +110,9 @@ a1-masks-base a1-masks-poison: a1-masks-%: a1 $(a1_base_A0_GDS) $(a1_poison_A0_G
 
 # the boundary against A0: the same pins and outline, and the obstructions that differ by layer
 a1-boundary: a1-views
-	$(MAKE) --no-print-directory poison-views
-	python3 scripts/lef_compare.py build/flow/views/wpq.lef $(A1_DIR)/flow/views/wpq.lef
-	python3 scripts/lef_compare.py build/eco/poison/flow/views/wpq.lef $(A1_POISON_DIR)/flow/views/wpq.lef
+	$(MAKE) --no-print-directory mend-views
+	python3 scripts/lef_compare.py $(A1_A0_BASE)/views/wpq.lef $(A1_DIR)/flow/views/wpq.lef
+	python3 scripts/lef_compare.py $(A1_A0_POISON)/views/wpq.lef $(A1_POISON_DIR)/flow/views/wpq.lef
 
 # the comparison must refuse an abstract with one pin moved
 a1-boundary-bad: a1-views
@@ -128,7 +132,7 @@ a1-paths: a1-views
 	done; done
 
 # the A1 bench on the A0 rtl of each revision must miss the bound in the back-pressure cases
-a1-bench-on-a0: a1-sources poison-sources
+a1-bench-on-a0: mend-sources
 	@mkdir -p $(A1_DIR)/a0_bench
 	@for level in wpq wpq_poison; do \
 		signoff run tests/cases/a0_backpressure/$$level.toml --only bench --out $(A1_DIR)/a0_bench/$$level \
@@ -140,12 +144,12 @@ a1-bench-on-a0: a1-sources poison-sources
 	@echo "a1-bench-on-a0: both revisions' A0 rtl miss the bound, as they should"
 
 # hand-made mutants of the stepping's RTL change, each of which one bench run must catch
-a1-mutants: a1-sources
-	python3 scripts/a1_mutants.py tests/cases/a1_mutants/mutants.txt $(A1_DIR) $(A1_DIR)/mutants
+a1-mutants: mend-sources
+	python3 scripts/a1_mutants.py tests/cases/a1_mutants/mutants.txt $(MEND_SRC_DIR)/a1 $(A1_DIR)/mutants
 
 # the mutant check must report a change that no run can see as a survivor
-a1-mutants-bad: a1-sources
-	@if python3 scripts/a1_mutants.py tests/cases/a1_mutants/no_change.txt $(A1_DIR) $(A1_DIR)/mutants_bad; then \
+a1-mutants-bad: mend-sources
+	@if python3 scripts/a1_mutants.py tests/cases/a1_mutants/no_change.txt $(MEND_SRC_DIR)/a1 $(A1_DIR)/mutants_bad; then \
 		echo "a1-mutants-bad: an unchanged design passed as caught"; exit 1; fi
 	@echo "a1-mutants-bad: refused as it should be"
 

@@ -1,7 +1,7 @@
 # stepping B0: own checks of the macro gate enables, run in Poppy beside the bench on the base's
 # copy of the sources (tests/b0_checks/b0_enable_checks.sv)
 B0_CHECKS_DIR := build/b0/checks
-B0_CHECKS_SRC := build/b0/src
+B0_CHECKS_SRC := build/mend/src/b0
 B0_CHECKS_RUNS := workload hazards resets
 B0_CHECKS_PERIOD_NS := 1.111
 B0_CHECKS_THREADS := 2
@@ -53,7 +53,7 @@ b0_checks_good = echo "b0-enable-check: run $(1)"; \
 		echo "  $${line\#B0CHECK }"; \
 	done
 
-b0-enable-check: b0-sources
+b0-enable-check: mend-sources
 	@$(b0_checks_models)
 	@$(call b0_checks_files,$(B0_CHECKS_SRC),$(B0_CHECKS_DIR)/files.f)
 	@$(foreach run,$(B0_CHECKS_RUNS),$(call b0_checks_good,$(run));) true

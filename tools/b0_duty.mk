@@ -6,7 +6,7 @@
 # (its trace gives the headline) and in Poppy. b0-duty-bad shows the count refusing a monitor
 # pointed at a missing signal, a trace that lacks a macro and a window with no cycle.
 B0_DUTY_DIR := build/b0/duty
-B0_DUTY_SRC := build/b0/src
+B0_DUTY_SRC := build/mend/src/b0
 B0_DUTY_PERIOD_NS := 1.111
 B0_DUTY_PLUSARGS := +test=workload +period_ns=$(B0_DUTY_PERIOD_NS)
 B0_DUTY_THREADS := 4
@@ -37,7 +37,7 @@ b0_duty_files = mkdir -p $(B0_DUTY_DIR)/models && \
 		tests/b0_duty/cells.sv $(B0_DUTY_SRC)/tb/wpq_ref.sv $(B0_DUTY_SRC)/tb/wpq_tb.sv tests/b0_duty/b0_duty_mon.sv; \
 	} > $(B0_DUTY_DIR)/files.f
 
-b0-duty: b0-sources
+b0-duty: mend-sources
 	@$(b0_duty_files)
 	@rm -f $(B0_DUTY_DIR)/duty.txt
 	@echo "b0-duty: Poppy run"

@@ -1,7 +1,7 @@
 # hand-made mutants of stepping B0's change on the base's copy of the sources, each run by one
 # bench run: a metadata gate's enable without one of its sources must fire the macro gate's
 # assertion, and a data or index macro's ce without one of its terms must fail the bench's checks
-B0_MUTANT_SRC := build/b0/src
+B0_MUTANT_SRC := build/mend/src/b0
 B0_MUTANT_DIR := build/b0/mutants
 B0_MUTANTS = python3 scripts/a1_mutants.py --design design_b0.json --limits signoff/wpq_b0.limits.toml \
 	--label b0_mutants --jobs 4
@@ -10,7 +10,7 @@ B0_MUTANTS = python3 scripts/a1_mutants.py --design design_b0.json --limits sign
 
 # a mutant that the bench lets through counts as caught only where the own enable check is
 # shown to catch it (b0-enable-check-bad, tools/b0_checks.mk)
-b0-mutants: b0-sources
+b0-mutants: mend-sources
 	@mkdir -p $(B0_MUTANT_DIR)
 	@$(B0_MUTANTS) tests/cases/b0_mutants/mutants.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/caught \
 		> $(B0_MUTANT_DIR)/bench.log 2>&1; status=$$?; cat $(B0_MUTANT_DIR)/bench.log; \
@@ -26,7 +26,7 @@ b0-mutants: b0-sources
 
 # the mutant check must report an unchanged copy as a survivor, and a mutant that the bench's
 # checks catch as caught by another failure than the assertion stated for it
-b0-mutants-bad: b0-sources
+b0-mutants-bad: mend-sources
 	@mkdir -p $(B0_MUTANT_DIR)
 	@if $(B0_MUTANTS) tests/cases/b0_mutants/no_change.txt $(B0_MUTANT_SRC) $(B0_MUTANT_DIR)/bad \
 		> $(B0_MUTANT_DIR)/no_change.log 2>&1; then \

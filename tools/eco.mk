@@ -7,6 +7,8 @@ ECO_RTL = $(addprefix $(ECO_DIR)/,$(if $(STEPPING_SRC),$(shell grep -v '^\s*\(#\
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_BASE_DIR ?= $(BUILD_DIR)/flow
 ECO_REVISION := poison
+# names of the new cells and nets, which a later ECO on the revision must not repeat
+ECO_PREFIX := eco
 # the base's operator choices, written by its synthesis (tools/synth.mk, read after this file)
 ECO_LIKE := $(BUILD_DIR)/synth/choices.txt
 
@@ -45,11 +47,11 @@ define eco_stamp
 endef
 
 $(ECO_FLOW_DIR)/patch.sha256: eco-sum $(ECO_NETLIST)
-	$(call eco_stamp,scripts/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_NETLIST),python3 --version)
+	$(call eco_stamp,scripts/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_NETLIST),python3 --version; echo $(ECO_PREFIX))
 
 $(ECO_FLOW_DIR)/patch.tcl $(ECO_FLOW_DIR)/register_names.txt &: $(ECO_FLOW_DIR)/patch.sha256
 	python3 scripts/eco_patch.py --routed $(ECO_BASE_DIR)/final.v --netlist $(ECO_NETLIST) \
-		--platform $(ASAP7_PLATFORM) --revision $(ECO_REVISION) --out $(ECO_FLOW_DIR)/patch.tcl \
+		--platform $(ASAP7_PLATFORM) --revision $(ECO_REVISION) --prefix $(ECO_PREFIX) --out $(ECO_FLOW_DIR)/patch.tcl \
 		--names $(ECO_FLOW_DIR)/register_names.txt > $(ECO_FLOW_DIR)/patch.log 2>&1 || \
 		{ rm -f $(ECO_FLOW_DIR)/patch.tcl; tail -20 $(ECO_FLOW_DIR)/patch.log; exit 1; }
 	@grep "^eco_patch:" $(ECO_FLOW_DIR)/patch.log

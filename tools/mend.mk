@@ -1,0 +1,52 @@
+# the mend of the ready registers and of the power-fail checkpoint's wait: a patch applied last
+# to a copy of every level's sources (eco/mend/rtl.patch)
+MEND_PATCH := eco/mend/rtl.patch
+MEND_SRC_DIR := build/mend/src
+MEND_VARIANTS := a0 poison a1 poison_a1 b0 poison_b0
+mend_patches_a0 :=
+mend_patches_poison := $(wildcard eco/poison/*.patch)
+mend_patches_a1 := eco/a1/rtl.patch eco/a1/tb.patch
+mend_patches_poison_a1 := $(mend_patches_poison) $(mend_patches_a1)
+mend_patches_b0 := $(mend_patches_a1) $(wildcard eco/b0/*.patch)
+mend_patches_poison_b0 := $(mend_patches_poison) $(mend_patches_b0)
+
+.PHONY: mend-sources
+
+# a copy of each variant's sources with the mend, and its file list with paths from the root
+mend-sources:
+	@$(foreach variant,$(MEND_VARIANTS),$(MAKE) --no-print-directory GRADE= POISON_DIR=$(MEND_SRC_DIR)/$(variant) \
+		POISON_PATCHES="$(mend_patches_$(variant)) $(MEND_PATCH)" poison-sources && \
+		sed 's|^rtl/|$(MEND_SRC_DIR)/$(variant)/rtl/|' $(MEND_SRC_DIR)/$(variant)/rtl/files.f \
+			> $(MEND_SRC_DIR)/$(variant)/files.f &&) true
+
+# each level of a grade, derivative or stepping is mended by the ECO flow on its routed database:
+# the base on the base's layout, the revision on the revision's
+MEND_DIR := $(BUILD_DIR)/mend
+mend_dir_base := $(MEND_DIR)/base
+mend_dir_poison := $(MEND_DIR)/poison
+mend_from_base := $(FLOW_DIR)
+mend_from_poison := $(POISON_DIR)/flow
+mend_sources_base := $(STEPPING_PATCHES)
+mend_sources_poison := $(POISON_PATCHES)
+# the revision's layout already holds the poison ECO's cells and nets, named eco_
+mend_prefix_base := eco
+mend_prefix_poison := mend
+
+mend_make = $(MAKE) --no-print-directory ECO_REVISION=mend ECO_PREFIX=$(mend_prefix_$(1)) POISON_DIR=$(mend_dir_$(1)) \
+	ECO_BASE_DIR=$(mend_from_$(1)) POISON_PATCHES="$(mend_sources_$(1)) $(MEND_PATCH)"
+
+.PHONY: mend mend-views check-own-mend-base check-own-mend-poison
+
+mend:
+	$(MAKE) --no-print-directory finish eco
+	$(call mend_make,base) eco
+	$(call mend_make,poison) eco
+
+mend-views: mend
+	$(call mend_make,base) level-views FLOW_DIR=$(mend_dir_base)/flow
+	$(call mend_make,poison) level-views FLOW_DIR=$(mend_dir_poison)/flow
+
+# scan, four states, layout targets, supply wiring against the layout before the mend, and
+# equivalence with the mended rtl
+check-own-mend-base check-own-mend-poison: check-own-mend-%:
+	$(call mend_make,$*) check-own-poison
