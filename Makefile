@@ -91,11 +91,11 @@ FORCE:
 grade_make = $(MAKE) GRADE=$(filter-out 900mhz,$(1))
 
 views:
-	$(foreach grade,$(GRADES),$(call grade_make,$(grade)) level-views poison-views &&) true
+	$(foreach grade,$(GRADES),$(call grade_make,$(grade)) mend-views &&) true
 	$(MAKE) a1-views
 
 $(addprefix views-,$(GRADES)): views-%:
-	$(call grade_make,$*) level-views poison-views
+	$(call grade_make,$*) mend-views
 
 poison-views: level-views poison-sources
 	$(MAKE) eco
@@ -126,8 +126,8 @@ signoff-compact:
 signoff-levels:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-poison || status=1; exit $$status
 
-signoff-base: level-views check-floorplan
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own || status=1; exit $$status
+signoff-base: mend-views check-floorplan
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-mend-base || status=1; exit $$status
 
 # the own checks on the revision's netlists and layout, the floorplan taken from the base
 check-own-poison:
@@ -138,8 +138,8 @@ check-own-poison:
 	$(MAKE) check-supply-wiring check-supply-wiring-bad
 	$(MAKE) equivalence-poison
 
-signoff-poison: poison-views
-	signoff run signoff/$(POISON_LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-poison || status=1; exit $$status
+signoff-poison: mend-views
+	signoff run signoff/$(POISON_LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-mend-poison || status=1; exit $$status
 
 # stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
 # chains that it keeps, four states, the layout targets, equivalence, the masks it changes,
@@ -165,7 +165,7 @@ check-own-a1-base check-own-a1-poison: check-own-a1-%:
 	$(MAKE) metal-eco-refusal
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) build/signoff/$(LEVEL) build/signoff/$(POISON_LEVEL)
+	rm -rf $(BUILD_DIR)/synth $(FLOW_DIR) $(POISON_DIR) $(BUILD_DIR)/mend/base $(BUILD_DIR)/mend/poison build/signoff/$(LEVEL) build/signoff/$(POISON_LEVEL)
 
 LAYOUT_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
 
@@ -224,11 +224,13 @@ CI_GROUPS := ci-function ci-revisions ci-900 ci-1ghz ci-compact ci-b0 ci-proofs
 .PHONY: ci $(CI_GROUPS)
 
 ci:
+	$(MAKE) --no-print-directory mend-sources
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_GROUPS)
 	@echo "ci: all landing checks passed"
 
 ci-function:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) mend-tests mend-tests-bad
 
 ci-revisions:
 	$(MAKE) poison-sources

@@ -466,12 +466,18 @@ Reset            Minimum low       Clears
                  cycles            register-domain half of the crossing
 ===============  ================  ======================================
 
-Within 6 ``clk`` cycles of ``rst_n`` falling, ``hw_ready``, ``lk_ready``,
-``rsp_valid``, ``dw_valid``, ``dr_valid`` and ``dr_rready`` are 0. The
-first five stay 0 until the reset has been released and the
-initialization has ended. ``dr_rready`` rises when the reset is released,
-so that beats still outstanding are discarded during the initialization. A transfer offered by the
-block when the reset arrives is withdrawn. A write that was accepted but
+``hw_ready``, ``lk_ready`` and ``dr_rready`` are 0 at the fourth ``clk``
+edge after ``rst_n`` falls, counting the first edge after the fall as the
+first, and at every later edge until the reset has been released. No
+write, lookup or read beat is therefore transferred from that edge on. It
+is the fifth edge when the fall comes too close to the first edge for the
+synchronizer to take it there. ``rsp_valid``, ``dw_valid`` and
+``dr_valid`` are 0 within 6 ``clk`` cycles of the fall. ``hw_ready``,
+``lk_ready`` and the three valids stay 0 until the reset has been released
+and the initialization has ended. ``dr_rready`` rises when the reset is
+released, so that beats still outstanding are discarded during the
+initialization. A transfer offered by the block when the reset arrives is
+withdrawn. A write that was accepted but
 not acknowledged may or may not be in the mirror ring, and a replay
 recovers it only if both its data beat and header were accepted.
 

@@ -419,8 +419,10 @@ write and lookup links and lets ``append_seq``, the mirror and the
 response link finish the accepted work. The drain starts no further home
 write, except while an accepted write waits for a log slot, because that
 write can only be mirrored once the drain has freed its slot. Once all
-accepted records are mirrored, ``pfail_ctrl`` requests the checkpoint from
-``dram_write_arb``. It writes no checkpoint until the sequence state has
+accepted records are mirrored and ``hw_ready`` has fallen, ``pfail_ctrl``
+requests the checkpoint from ``dram_write_arb``. ``hw_ready`` is a
+register, so a write can still be transferred in the cycle after the
+links close, and the checkpoint must count it. It writes no checkpoint until the sequence state has
 been loaded by a replay or an empty start, so a power fail before the
 start command keeps the previous session's checkpoints. The sequence is
 given in *Interface*, section Power fail.
@@ -454,7 +456,10 @@ domain's clock. All other flops are reset synchronously from that
 output, because no scan flop of the kit has a reset pin. The reset reaches
 the core's units through ordinary pipeline registers, timed like any
 other path, and the ports reach their reset values within the bound that
-*Interface*, section Resets gives. An asynchronous assertion would let the
+*Interface*, section Resets gives. Each unit clears its logic one edge
+after its reset input falls, so the ready registers of the host write,
+lookup and DRAM read links are cleared from the reset input itself. They
+are then 0 at the edge that clears the logic behind them. An asynchronous assertion would let the
 reset reach some flops of a DRAM write transfer a cycle before others and
 could issue a write with a torn address or data, so no asynchronous reset
 is used anywhere in the block.

@@ -2,9 +2,9 @@ include = "signoff/wpq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/wpq.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/mend/base/synth/wpq.v"
+def = "build/mend/base/flow/final.def"
+gds = "build/mend/base/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/wpq_1ghz.limits.toml"
 design = "design_1ghz.json"
 
 [files]
-synth = "build/1ghz/synth/wpq.v"
-def = "build/1ghz/flow/final.def"
-gds = "build/1ghz/flow/final.gds"
+synth = "build/1ghz/mend/base/synth/wpq.v"
+def = "build/1ghz/mend/base/flow/final.def"
+gds = "build/1ghz/mend/base/flow/final.gds"
 
 [[mode]]
 name = "func"

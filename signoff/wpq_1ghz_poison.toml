@@ -2,9 +2,9 @@ include = "signoff/wpq_1ghz_poison.limits.toml"
 design = "design_1ghz_poison.json"
 
 [files]
-synth = "build/1ghz/eco/poison/synth/wpq.v"
-def = "build/1ghz/eco/poison/flow/final.def"
-gds = "build/1ghz/eco/poison/flow/final.gds"
+synth = "build/1ghz/mend/poison/synth/wpq.v"
+def = "build/1ghz/mend/poison/flow/final.def"
+gds = "build/1ghz/mend/poison/flow/final.gds"
 
 [[mode]]
 name = "func"

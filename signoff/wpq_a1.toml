@@ -2,9 +2,9 @@ include = "signoff/wpq_a1.limits.toml"
 design = "design_a1.json"
 
 [files]
-synth = "build/a1/synth/wpq.v"
-def = "build/a1/flow/final.def"
-gds = "build/a1/flow/final.gds"
+synth = "build/mend/a1/synth/wpq.v"
+def = "build/mend/a1/flow/final.def"
+gds = "build/mend/a1/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -105,7 +105,7 @@ max = 293.23
 
 # a metal-only stepping of the routed base: every cell stays, with its master and place
 [frozen]
-start = "build/flow/final.def"
+start = "build/mend/base/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
 reason = "stepping A1 reuses the A0 base-layer masks and changes metal and vias alone"

@@ -2,9 +2,9 @@ include = "signoff/wpq_b0.limits.toml"
 design = "design_b0.json"
 
 [files]
-synth = "build/b0/synth/wpq.v"
-def = "build/b0/flow/final.def"
-gds = "build/b0/flow/final.gds"
+synth = "build/b0/mend/base/synth/wpq.v"
+def = "build/b0/mend/base/flow/final.def"
+gds = "build/b0/mend/base/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/wpq_compact.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/compact/synth/wpq.v"
-def = "build/compact/flow/final.def"
-gds = "build/compact/flow/final.gds"
+synth = "build/compact/mend/base/synth/wpq.v"
+def = "build/compact/mend/base/flow/final.def"
+gds = "build/compact/mend/base/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,9 +2,9 @@ include = "signoff/wpq_compact_poison.limits.toml"
 design = "design_compact_poison.json"
 
 [files]
-synth = "build/compact/eco/poison/synth/wpq.v"
-def = "build/compact/eco/poison/flow/final.def"
-gds = "build/compact/eco/poison/flow/final.gds"
+synth = "build/compact/mend/poison/synth/wpq.v"
+def = "build/compact/mend/poison/flow/final.def"
+gds = "build/compact/mend/poison/flow/final.gds"
 
 [[mode]]
 name = "func"

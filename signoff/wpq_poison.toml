@@ -2,9 +2,9 @@ include = "signoff/wpq.limits.toml"
 design = "design_poison.json"
 
 [files]
-synth = "build/eco/poison/synth/wpq.v"
-def = "build/eco/poison/flow/final.def"
-gds = "build/eco/poison/flow/final.gds"
+synth = "build/mend/poison/synth/wpq.v"
+def = "build/mend/poison/flow/final.def"
+gds = "build/mend/poison/flow/final.gds"
 
 [[mode]]
 name = "func"

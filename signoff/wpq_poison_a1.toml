@@ -2,9 +2,9 @@ include = "signoff/wpq_poison_a1.limits.toml"
 design = "design_poison_a1.json"
 
 [files]
-synth = "build/a1/poison/synth/wpq.v"
-def = "build/a1/poison/flow/final.def"
-gds = "build/a1/poison/flow/final.gds"
+synth = "build/mend/a1/poison/synth/wpq.v"
+def = "build/mend/a1/poison/flow/final.def"
+gds = "build/mend/a1/poison/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -100,7 +100,7 @@ max = 293.23
 
 # a metal-only stepping of the routed poison revision: every cell stays, with its master and place
 [frozen]
-start = "build/eco/poison/flow/final.def"
+start = "build/mend/poison/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
 reason = "stepping A1 reuses the A0 base-layer masks and changes metal and vias alone"

@@ -11,9 +11,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# power is taken on the bench's workload run, as for stepping a0
+# power is taken on the bench's workload run with the revision's reference model, as for wpq_poison_a1
 [power]
-workload = "test=workload"
+workload = "test=workload,poison"
 
 # each active macro, for static drop
 [power.macro_mw]

@@ -2,9 +2,9 @@ include = "signoff/wpq_poison_b0.limits.toml"
 design = "design_poison_b0.json"
 
 [files]
-synth = "build/b0/eco/poison/synth/wpq.v"
-def = "build/b0/eco/poison/flow/final.def"
-gds = "build/b0/eco/poison/flow/final.gds"
+synth = "build/b0/mend/poison/synth/wpq.v"
+def = "build/b0/mend/poison/flow/final.def"
+gds = "build/b0/mend/poison/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -85,7 +85,7 @@ names = ["scan_lockup_core", "scan_lockup_register"]
 reason = "lockup latches where chain 11 passes into and out of the reg_clk flops"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,poison"
 
 # the outline frozen with the rtl
 [[goal]]

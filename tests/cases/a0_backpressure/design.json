@@ -1,30 +1,30 @@
 {
   "top": "wpq",
   "files": [
-    "rtl/wpq_pkg.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/crc32_unit.sv",
-    "rtl/log_bank.sv",
-    "rtl/index_ctrl.sv",
-    "rtl/walk_engine.sv",
-    "rtl/merge_unit.sv",
-    "rtl/host_write_if.sv",
-    "rtl/lookup_if.sv",
-    "rtl/response_if.sv",
-    "rtl/append_seq.sv",
-    "rtl/mirror_buffer.sv",
-    "rtl/dram_write_arb.sv",
-    "rtl/drain_engine.sv",
-    "rtl/replay_engine.sv",
-    "rtl/pfail_ctrl.sv",
-    "rtl/reg_if.sv",
-    "rtl/reg_cdc.sv",
-    "rtl/csr.sv",
-    "rtl/wpq.sv"
+    "build/mend/src/a0/rtl/wpq_pkg.sv",
+    "build/mend/src/a0/rtl/sram_256x128.sv",
+    "build/mend/src/a0/rtl/sram_256x32.sv",
+    "build/mend/src/a0/rtl/clock_gate.sv",
+    "build/mend/src/a0/rtl/sync_2ff.sv",
+    "build/mend/src/a0/rtl/reset_sync.sv",
+    "build/mend/src/a0/rtl/crc32_unit.sv",
+    "build/mend/src/a0/rtl/log_bank.sv",
+    "build/mend/src/a0/rtl/index_ctrl.sv",
+    "build/mend/src/a0/rtl/walk_engine.sv",
+    "build/mend/src/a0/rtl/merge_unit.sv",
+    "build/mend/src/a0/rtl/host_write_if.sv",
+    "build/mend/src/a0/rtl/lookup_if.sv",
+    "build/mend/src/a0/rtl/response_if.sv",
+    "build/mend/src/a0/rtl/append_seq.sv",
+    "build/mend/src/a0/rtl/mirror_buffer.sv",
+    "build/mend/src/a0/rtl/dram_write_arb.sv",
+    "build/mend/src/a0/rtl/drain_engine.sv",
+    "build/mend/src/a0/rtl/replay_engine.sv",
+    "build/mend/src/a0/rtl/pfail_ctrl.sv",
+    "build/mend/src/a0/rtl/reg_if.sv",
+    "build/mend/src/a0/rtl/reg_cdc.sv",
+    "build/mend/src/a0/rtl/csr.sv",
+    "build/mend/src/a0/rtl/wpq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,11 +54,11 @@
   "bench": {
     "top": "wpq_tb",
     "files": [
-      "build/a1/tb/wpq_tb.sv",
-      "build/a1/tb/wpq_ref.sv"
+      "build/mend/src/a1/tb/wpq_tb.sv",
+      "build/mend/src/a1/tb/wpq_ref.sv"
     ],
     "inc": [
-      "build/a1/tb"
+      "build/mend/src/a1/tb"
     ],
     "data": [],
     "seconds": 30,
