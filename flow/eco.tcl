@@ -433,6 +433,10 @@ set is_added {}
 foreach inst $added {
   dict set is_added $inst 1
 }
+
+# a change whose new cells load nets far from their drivers (ECO_REPAIR_LOADS) lets the repair
+# buffer those nets too, since a held driver of a lengthened net breaks the slew limit
+set repair_loaded [expr {[info exists ::env(ECO_REPAIR_LOADS)] && $::env(ECO_REPAIR_LOADS)}]
 set released {}
 foreach inst [$block getInsts] {
   if {![dict exists $is_added $inst] && ![$inst isDoNotTouch]} {
@@ -447,6 +451,9 @@ foreach net [$block getNets] {
   set driven_by_new 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [dict exists $is_added [$iterm getInst]]} {
+      set driven_by_new 1
+    }
+    if {$repair_loaded && [$iterm isInputSignal] && [dict exists $is_added [$iterm getInst]]} {
       set driven_by_new 1
     }
   }
