@@ -9,10 +9,12 @@ ECO_BASE_DIR ?= $(BUILD_DIR)/flow
 ECO_REVISION := poison
 # names of the new cells and nets, which a later ECO on the revision must not repeat
 ECO_PREFIX := eco
+# whether the repair may buffer nets that the new cells load (flow/eco.tcl)
+ECO_REPAIR_LOADS := 0
 # the base's operator choices, written by its synthesis (tools/synth.mk, read after this file)
 ECO_LIKE := $(BUILD_DIR)/synth/choices.txt
 
-ECO_ENV = PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(ECO_FLOW_DIR) THREADS=$(TOOL_THREADS) SDC=$(SDC) \
+ECO_ENV = PLATFORM_DIR=$(ASAP7_PLATFORM) FLOW_DIR=$(ECO_FLOW_DIR) THREADS=$(TOOL_THREADS) SDC=$(SDC) ECO_REPAIR_LOADS=$(ECO_REPAIR_LOADS) \
 	BASE_ODB=$(ECO_BASE_DIR)/6_final.odb ECO_PATCH=$(ECO_FLOW_DIR)/patch.tcl
 
 .PHONY: eco eco-synth eco-patch eco-place eco-route eco-sum equivalence-poison check-scan-poison \
@@ -64,7 +66,7 @@ define eco_run
 endef
 
 $(ECO_FLOW_DIR)/eco_place.sha256: eco-sum $(ECO_FLOW_DIR)/patch.tcl
-	$(call eco_stamp,$(PNR_COMMON) flow/eco.tcl $(ECO_FLOW_DIR)/patch.tcl $(ECO_BASE_DIR)/6_final.odb $(SDC),$(PNR_TOOL) -version)
+	$(call eco_stamp,$(PNR_COMMON) flow/eco.tcl $(ECO_FLOW_DIR)/patch.tcl $(ECO_BASE_DIR)/6_final.odb $(SDC),$(PNR_TOOL) -version; echo ECO_REPAIR_LOADS=$(ECO_REPAIR_LOADS))
 
 $(ECO_FLOW_DIR)/eco_place.odb: $(ECO_FLOW_DIR)/eco_place.sha256
 	$(call eco_run,eco)

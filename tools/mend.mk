@@ -32,7 +32,7 @@ mend_sources_poison := $(POISON_PATCHES)
 mend_prefix_base := eco
 mend_prefix_poison := mend
 
-mend_make = $(MAKE) --no-print-directory ECO_REVISION=mend ECO_PREFIX=$(mend_prefix_$(1)) POISON_DIR=$(mend_dir_$(1)) \
+mend_make = $(MAKE) --no-print-directory ECO_REVISION=mend ECO_PREFIX=$(mend_prefix_$(1)) ECO_REPAIR_LOADS=1 POISON_DIR=$(mend_dir_$(1)) \
 	ECO_BASE_DIR=$(mend_from_$(1)) POISON_PATCHES="$(mend_sources_$(1)) $(MEND_PATCH)"
 
 .PHONY: mend mend-views check-own-mend-base check-own-mend-poison
