@@ -11,6 +11,8 @@ ECO_REVISION := poison
 ECO_PREFIX := eco
 # whether the repair may buffer nets that the new cells load (flow/eco.tcl)
 ECO_REPAIR_LOADS := 0
+# a plan made on another layout that holds the same nets, taken over instead of planning anew
+ECO_PLAN_FROM :=
 # the base's operator choices, written by its synthesis (tools/synth.mk, read after this file)
 ECO_LIKE := $(BUILD_DIR)/synth/choices.txt
 
@@ -49,14 +51,21 @@ define eco_stamp
 endef
 
 $(ECO_FLOW_DIR)/patch.sha256: eco-sum $(ECO_NETLIST)
-	$(call eco_stamp,scripts/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_NETLIST),python3 --version; echo $(ECO_PREFIX))
+	$(call eco_stamp,scripts/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_NETLIST) $(if $(ECO_PLAN_FROM),scripts/eco_replay.py $(ECO_PLAN_FROM)),python3 --version; echo $(ECO_PREFIX))
 
 $(ECO_FLOW_DIR)/patch.tcl $(ECO_FLOW_DIR)/register_names.txt &: $(ECO_FLOW_DIR)/patch.sha256
+ifneq ($(ECO_PLAN_FROM),)
+	python3 scripts/eco_replay.py --plan $(ECO_PLAN_FROM) --routed $(ECO_BASE_DIR)/final.v --prefix $(ECO_PREFIX) \
+		--out $(ECO_FLOW_DIR)/patch.tcl --names $(ECO_FLOW_DIR)/register_names.txt > $(ECO_FLOW_DIR)/patch.log 2>&1 || \
+		{ rm -f $(ECO_FLOW_DIR)/patch.tcl; tail -20 $(ECO_FLOW_DIR)/patch.log; exit 1; }
+	@grep "^eco_replay:" $(ECO_FLOW_DIR)/patch.log
+else
 	python3 scripts/eco_patch.py --routed $(ECO_BASE_DIR)/final.v --netlist $(ECO_NETLIST) \
 		--platform $(ASAP7_PLATFORM) --revision $(ECO_REVISION) --prefix $(ECO_PREFIX) --out $(ECO_FLOW_DIR)/patch.tcl \
 		--names $(ECO_FLOW_DIR)/register_names.txt > $(ECO_FLOW_DIR)/patch.log 2>&1 || \
 		{ rm -f $(ECO_FLOW_DIR)/patch.tcl; tail -20 $(ECO_FLOW_DIR)/patch.log; exit 1; }
 	@grep "^eco_patch:" $(ECO_FLOW_DIR)/patch.log
+endif
 
 # layout stages, each from the database the one before saved
 define eco_run

@@ -28,14 +28,17 @@ mend_from_base := $(FLOW_DIR)
 mend_from_poison := $(POISON_DIR)/flow
 mend_sources_base := $(STEPPING_PATCHES)
 mend_sources_poison := $(POISON_PATCHES)
-# the revision's layout already holds the poison ECO's cells and nets, named eco_
+# the revision's layout already holds the poison ECO's cells and nets, named eco_, and the
+# base's, which the poison ECO left as they were around the mend; so the revision takes the
+# base's plan over (scripts/eco_replay.py) and is proved like any ECO
 mend_prefix_base := eco
 mend_prefix_poison := mend
+mend_plan_poison := $(mend_dir_base)/flow/patch.tcl
 
 mend_make = $(MAKE) --no-print-directory ECO_REVISION=mend ECO_PREFIX=$(mend_prefix_$(1)) ECO_REPAIR_LOADS=1 POISON_DIR=$(mend_dir_$(1)) \
-	ECO_BASE_DIR=$(mend_from_$(1)) POISON_PATCHES="$(mend_sources_$(1)) $(MEND_PATCH)"
+	ECO_BASE_DIR=$(mend_from_$(1)) ECO_PLAN_FROM=$(mend_plan_$(1)) POISON_PATCHES="$(mend_sources_$(1)) $(MEND_PATCH)"
 
-.PHONY: mend mend-views check-own-mend-base check-own-mend-poison
+.PHONY: mend mend-views check-own-mend-base check-own-mend-poison mend-replay-bad
 
 mend:
 	$(MAKE) --no-print-directory finish eco
@@ -50,3 +53,12 @@ mend-views: mend
 # equivalence with the mended rtl
 check-own-mend-base check-own-mend-poison: check-own-mend-%:
 	$(call mend_make,$*) check-own-poison
+
+# the take-over must refuse a plan whose nets the layout does not hold: B0's on the 900 MHz revision
+mend-replay-bad:
+	@mkdir -p build/mend/checks
+	@if python3 scripts/eco_replay.py --plan build/b0/mend/base/flow/patch.tcl --routed build/eco/poison/flow/final.v \
+		--prefix mend --out build/mend/checks/replay_bad.tcl > build/mend/checks/replay_bad.log 2>&1; then \
+		echo "mend-replay-bad: B0's plan was taken over on the 900 MHz revision"; exit 1; fi
+	@grep "^eco_replay: [1-9][0-9]* names of the plan do not hold" build/mend/checks/replay_bad.log
+	@echo "mend-replay-bad: refused as it should be"
