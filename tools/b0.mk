@@ -62,5 +62,5 @@ check-own-b0:
 	status=0; \
 	$(MAKE) macro-clocks macro-clocks-bad meta-paths meta-paths-bad SIGNOFF_RUN=build/signoff/wpq_b0 MACRO_GATES=22 || status=1; \
 	$(MAKE) macro-clocks meta-paths SIGNOFF_RUN=build/signoff/wpq_poison_b0 MACRO_GATES=22 || status=1; \
-	$(MAKE) b0-boundary b0-boundary-bad b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad || status=1; \
+	$(MAKE) b0-boundary b0-boundary-bad b0-power-groups b0-duty b0-duty-bad b0-enable-check b0-mutants b0-mutants-bad mend-replay-bad || status=1; \
 	exit $$status

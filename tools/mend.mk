@@ -27,7 +27,7 @@ mend_dir_poison := $(MEND_DIR)/poison
 mend_from_base := $(FLOW_DIR)
 mend_from_poison := $(POISON_DIR)/flow
 mend_sources_base := $(STEPPING_PATCHES)
-mend_sources_poison := $(POISON_PATCHES)
+mend_sources_poison = $(POISON_PATCHES)
 # the revision's layout already holds the poison ECO's cells and nets, named eco_, and the
 # base's, which the poison ECO left as they were around the mend; so the revision takes the
 # base's plan over (scripts/eco_replay.py) and is proved like any ECO
