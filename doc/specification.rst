@@ -1145,14 +1145,14 @@ Macros' Liberty power                           31 to 32 mW, without      20.4 m
                                                 quarter select
 Workload power, ``wpq_b0``                      114 to 115 mW, before     103.5 mW (est.)
                                                 the gates' own power
-Workload power, ``wpq_poison_b0``               not estimated             103.5 mW (est., on the
-                                                                          revision's own run)
+Workload power, ``wpq_poison_b0``               not estimated             103.5 mW (est.)
 ==============================================  ========================  ==========================
 
 The duties come from ``make b0-duty`` on the ``workload`` run, whose
 whole run is the window of the power check and whose sustained window is
 that of the bench's rates. The power figures come from sign-off ``power``
-of each level (B0 run record). The plan's figures were taken at the
+of each level (B0 run record, and the mend's for the revision, on
+``test=workload,poison``). The plan's figures were taken at the
 sustained rates, so the whole run, which includes start-up and the drain
 at its end, gives lower duties and is what the power figure reads.
 

@@ -253,6 +253,21 @@ edges above the real track capacity.
      - 0
      - 39,378 and 39,386
 
+   * - 24
+     - Mend of every level by ECO (``eco/mend/rtl.patch``): planned on
+       each base with terms from the routed netlist, taken over on each
+       poison revision, the reset term's net buffered by the repair; A1's
+       metal change again on the mended A0 databases; whole sign-off runs
+       with ``--record`` of ``wpq``, ``wpq_poison_b0`` and the levels that
+       ``runs/18_mend.rst`` lists
+     - routed
+     - +97.5 (``wpq``) and +69.3 (``wpq_poison_b0``) at sign-off
+     - 0
+     - +9.3 and +5.1 at sign-off
+     - not counted
+     - 0
+     - 39,180 and 39,386
+
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
@@ -265,8 +280,8 @@ the A0 level, and their global route covers the changed nets alone.
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
 `1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_,
-`Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_ and `Release 1.4`_
-(each in a file of its own in this folder).
+`Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_, `Release 1.4`_
+and `Mend`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -285,3 +300,4 @@ Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 .. _Release 1.3: 15_release.rst
 .. _B0 stepping: 16_b0_stepping.rst
 .. _Release 1.4: 17_release.rst
+.. _Mend: 18_mend.rst

@@ -32,19 +32,19 @@ wpq,bench_stride_lookup_interval,2.013
 wpq,bench_stride_mean_probes,1.02
 wpq,bench_sustained_from_ns,3741
 wpq,bench_sustained_to_ns,17073
-wpq,cell_area_um2,10220.1
+wpq,cell_area_um2,10220.4
 wpq,core_area_um2,71569.1
 wpq,die_area_um2,72734.4
-wpq,excepted_endpoints,616
+wpq,excepted_endpoints,622
 wpq,exceptions,10
 wpq,hold_slack_ns,0.009337
 wpq,max_delays_ns,1.111
 wpq,period_ns,1.111
-wpq,power_mw,141.075
-wpq,setup_slack_ns,0.097938
-wpq,synth_cells,49955
+wpq,power_mw,141.076
+wpq,setup_slack_ns,0.097479
+wpq,synth_cells,49797
 wpq,timed_endpoints,65484
-wpq,wire_length_um,1.14401e+06
+wpq,wire_length_um,1.14431e+06
 wpq_1ghz,bench_ack_wait_max,7
 wpq_1ghz,bench_append_interval,2.436
 wpq_1ghz,bench_busy_bank_append_interval,3.031
@@ -226,19 +226,19 @@ wpq_b0,bench_stride_lookup_interval,2.013
 wpq_b0,bench_stride_mean_probes,1.02
 wpq_b0,bench_sustained_from_ns,3741
 wpq_b0,bench_sustained_to_ns,17073
-wpq_b0,cell_area_um2,10418.9
+wpq_b0,cell_area_um2,10419.5
 wpq_b0,core_area_um2,71569.1
 wpq_b0,die_area_um2,72734.4
-wpq_b0,excepted_endpoints,616
+wpq_b0,excepted_endpoints,622
 wpq_b0,exceptions,10
-wpq_b0,hold_slack_ns,0.005065
+wpq_b0,hold_slack_ns,0.005068
 wpq_b0,max_delays_ns,1.111
 wpq_b0,period_ns,1.111
-wpq_b0,power_mw,103.544
-wpq_b0,setup_slack_ns,0.071814
-wpq_b0,synth_cells,52015
+wpq_b0,power_mw,103.548
+wpq_b0,setup_slack_ns,0.069936
+wpq_b0,synth_cells,51815
 wpq_b0,timed_endpoints,65528
-wpq_b0,wire_length_um,1.16376e+06
+wpq_b0,wire_length_um,1.16417e+06
 wpq_compact,bench_ack_wait_max,7
 wpq_compact,bench_append_interval,2.416
 wpq_compact,bench_busy_bank_append_interval,3.041
@@ -467,16 +467,17 @@ wpq_poison_b0,bench_stride_lookup_interval,2.01
 wpq_poison_b0,bench_stride_mean_probes,1.02
 wpq_poison_b0,bench_sustained_from_ns,3741
 wpq_poison_b0,bench_sustained_to_ns,17073
-wpq_poison_b0,cell_area_um2,10426.5
+wpq_poison_b0,cell_area_um2,10427.1
 wpq_poison_b0,core_area_um2,71569.1
 wpq_poison_b0,die_area_um2,72734.4
-wpq_poison_b0,eco_cells,70
-wpq_poison_b0,excepted_endpoints,616
+wpq_poison_b0,eco_cells,78
+wpq_poison_b0,excepted_endpoints,622
 wpq_poison_b0,exceptions,10
-wpq_poison_b0,hold_slack_ns,0.005065
+wpq_poison_b0,hold_slack_ns,0.005068
 wpq_poison_b0,max_delays_ns,1.111
 wpq_poison_b0,period_ns,1.111
-wpq_poison_b0,setup_slack_ns,0.070089
-wpq_poison_b0,synth_cells,51673
+wpq_poison_b0,power_mw,103.472
+wpq_poison_b0,setup_slack_ns,0.069285
+wpq_poison_b0,synth_cells,51861
 wpq_poison_b0,timed_endpoints,65554
-wpq_poison_b0,wire_length_um,1.16589e+06
+wpq_poison_b0,wire_length_um,1.1663e+06

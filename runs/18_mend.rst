@@ -1,0 +1,172 @@
+Mend of every level
+===================
+
+Two faults of the RTL stood in every level: the power-fail checkpoint
+could be written ahead of the mirror of a write transferred at the last
+edge of ``hw_ready``, and ``hw_ready``, ``lk_ready`` and ``dr_rready``
+were still 1 at the edge at which the reset cleared the logic behind
+them. Both are mended by ``eco/mend/rtl.patch``, applied last to a copy
+of each level's sources, and carried into each routed database by an
+ECO. The frozen RTL and the scripts of the earlier ECOs and of the A1
+metal change stay as they were, and every earlier database still
+rebuilds byte for byte (the poison ECOs' ``final.def`` files match the
+checksums of ``runs/15_release.rst`` and ``runs/17_release.rst``).
+
+Causes and fixes
+----------------
+
+``pfail_ctrl`` took its final checkpoint as ready once the host write
+buffer was empty and the mirror idle. ``hw_ready`` is a register, so it
+is still 1 in the cycle after ``failed`` closes the links, and a write
+transferred at the edge that grants the checkpoint was not yet in the
+buffer. The checkpoint then counted the write's sequence number as the
+next one and went out ahead of the write's mirror. ``final_ready`` now
+also waits for ``hw_ready`` to fall (a new input, ``write_link_ready``).
+A first form widened ``writes_waiting`` itself, which also feeds the
+periodic checkpoint's condition after a power fail. That form changed
+the function of 1,194 endpoints of the DRAM write port by two terms at
+once, and the planner could not carry it, while the periodic checkpoint
+needs no change, since the write is in the buffer a cycle later.
+
+``host_write_if``, ``lookup_if`` and ``replay_engine`` take the core
+reset through one more register and clear their logic from it, so each
+ready register was cleared one edge after the logic it guards. A write or
+lookup transferred at the fourth edge after ``rst_n`` fell was dropped
+at once, with no acknowledgement, mirror or response, and a read beat
+could be taken at the edge that cleared the replay engine. Each ready
+register now also takes the unit's reset input as a term.
+
+Own tests
+---------
+
+``tests/mend/mend_tb.sv`` drives the block's ports directly
+(``make mend-tests``, six mended copies, and ``make mend-tests-bad``,
+the present RTL). ``pfail_last_write`` sweeps a single write over every
+edge at which ``hw_ready`` is still 1 after ``pwr_fail`` rises, and one
+case offers writes at every edge across the sequence wrap.
+``reset_ready`` drops ``rst_n`` at ten points of the cycle with a write
+and a lookup offered at every edge, seven of the 13 cases with
+``dr_rvalid`` held at 1.
+
+::
+
+    present RTL:
+    MENDTEST pfail_last_write FAIL cases 7 checked 7 failed 1: write at p+3 (last hw_ready edge):
+      checkpoint offered at p+4 before the data beat of 00003004 (p+7); ... checkpoint next 00003004,
+      expected 00003005 one past the last write; mirror data offered at p+7 after the checkpoint
+      accepted at p+4
+    MENDTEST reset_ready FAIL cases 13 checked 13 failed 13: edge 4: hw_ready 1 in 4, lk_ready 1 in 4,
+      dr_rready 1 in 13; hw_ready 0 from edge 5, lk_ready 0 from edge 5, dr_rready 0 from edge 5
+    every mended copy (a0, poison, a1, poison_a1, b0, poison_b0):
+    MENDTEST pfail_last_write PASS cases 7 checked 7 last hw_ready edge p+3
+    MENDTEST reset_ready PASS cases 13 checked 13 edges 4397: hw_ready 0 from edge 4, lk_ready 0 from
+      edge 4, dr_rready 0 from edge 4
+
+The locked bench passes on the mended A0 copy (design 14 of 14, bench 14
+of 14, the same figures as before to the last digit). The tests do not
+cover ``dr_rready`` after the reset's release, or a reset in test mode.
+
+The ECO
+-------
+
+The mend adds no register, and the planner then had no terms to work
+with: every term it knew came from the cones of new registers. It now
+takes its terms from the routed netlist, the nets that carry the inputs
+at the edge of what the new netlist computes afresh, the 32 most shared
+first, and it skips a trial whose change cannot cover an endpoint's
+difference. On each base it puts one gate on the final checkpoint's
+ready term, which fixes all 1,194 endpoints behind it, and copies the new
+cones of the three ready registers. Their old cones lose their loads and
+go.
+
+The poison revisions hold their base's cells and nets around the mend,
+beside the poison ECO's own. Planned anew there, the planner refuted the
+same one-term fix and then found no proved copy of a cone (the compact
+revision's at ``rsp_poison``), so each revision takes its base's plan
+over (``scripts/eco_replay.py``), with its new names prefixed ``mend``
+and every net, cell and load pin of the plan checked in the revision's
+netlist. The take-over refuses B0's plan on the 900 MHz revision
+(``make mend-replay-bad``, 4 names do not hold). The routed revision is
+proved against its mended RTL like any ECO.
+
+The reset term's net runs from its driver to the three new cells across
+the band. On the first mended 900 MHz base it reached 0.364 ns of slew at
+two of them against the 0.32 ns limit at sign-off, although the flow's
+extraction read 128 ps there. The ECO's repair held every net that no new
+cell drives, so it could not buffer that net. With ``ECO_REPAIR_LOADS``
+it may, and it put one buffer in front of the new loads.
+
+======================  ==========  ===========  =======  =====  =============
+Level                   Plan        Cells added  Removed  Moved  Nets rerouted
+======================  ==========  ===========  =======  =====  =============
+``wpq``                 planned     5            2        0      17
+``wpq_poison``          taken over  5            2        0      17
+``wpq_1ghz``            planned     5            2        0      18
+``wpq_1ghz_poison``     taken over  5            2        0      18
+``wpq_compact``         planned     5            2        0      17
+``wpq_compact_poison``  taken over  4            2        0      16
+``wpq_b0``              planned     8            2        0      27
+``wpq_poison_b0``       taken over  8            2        0      27
+======================  ==========  ===========  =======  =====  =============
+
+Stepping A1 takes its metal change on the mended A0 databases, so both
+A1 levels are a metal-only change of the mended A0 levels.
+
+Own checks
+----------
+
+Every mended level passed the project's own checks on the development
+build: scan shift through all 12 chains, four-state reset, the layout
+targets, supply wiring against its layout before the mend, and
+equivalence of the routed netlist with its mended RTL (all ten
+``EQUIVALENT``). The A1 levels also passed their mask comparison against
+the mended A0 GDS (every base layer and everything above M5 the same),
+the boundary against A0, the A1 bench's failing run on the mended A0 RTL
+and the A1 mutants. The B0 duty, enable checks and mutants were run on
+the mended B0 copy and gave the figures of ``runs/16_b0_stepping.rst``
+(estimate 104.1 mW, all 22 mutants caught, 4 of them by the enable check
+alone), and ``make macro-clocks meta-paths`` on the revision's sign-off
+run gave the same macro clock slew (33.2 ps), loop (+146.3 ps) and least
+slack from the metadata read data (+85.8 ps) as before the mend.
+
+Sign-off
+--------
+
+Whole sign-off runs with ``--record`` on the development build, one at a
+time, with the configurations of ``3f16f4b`` apart from the pending rows
+named below:
+
+=================  ========================  ========  =======  ========  =======  ========
+Level              Verdict                   Setup SS  Hold FF  Power     IR drop  Run time
+=================  ========================  ========  =======  ========  =======  ========
+``wpq``            PASS, 28 passed           +97.5 ps  +9.3 ps  141.1 mW  1.04%    62 min
+``wpq_poison_b0``  FAIL, 26 passed; power,   +69.3 ps  +5.1 ps  103.5 mW  0.79%    70 min
+                   ir and goals failed only
+                   on their pending rows
+``wpq_b0``         PASS, 29 passed           +69.9 ps  +5.1 ps  103.6 mW  0.79%    51 min
+=================  ========================  ========  =======  ========  =======  ========
+
+Before the mend the same levels gave setup +97.9, +70.1 and +71.8 ps and
+hold +9.3, +5.1 and +5.1 ps (``runs/07_release.rst``,
+``runs/17_release.rst``). The worst setup path of both B0 levels now
+runs from ``hw_valid`` into the lookup buffer
+(``u_lk_if.g_entry[0].stored[10]``). Why ``wpq_b0`` lost 1.9 ps of setup
+was not traced. The 900 MHz base's worst loop path is +122.3 ps from a
+macro, as before the mend, and +108.8 ps from the probe pointer (``make
+loop-paths``). ``frozen`` of ``wpq_poison_b0`` counts 78 cells added (the
+poison ECO's 70 and the mend's 8) and 3 removed, and keeps ports, pins,
+pin order, outline, clock tree and M8 and M9.
+
+The run of ``wpq_poison_b0`` began with the four rows of the release 1.4
+in ``signoff/pending`` (power, static drop and power goal under the old
+locked workload, and the two undecided registers of ``equiv``). The lock
+now takes the power on ``test=workload,poison``, and the run met all
+four: it failed only because nothing failed under those rows, which were
+then removed. ``equiv`` now decides every register of the mended
+revision. A whole run without the rows is still to be made.
+
+A run took 50 to 70 minutes, most of its end in the single-threaded
+routing and static drop checks. ``wpq_poison``, ``wpq_a1``,
+``wpq_poison_a1``, both 1 GHz levels and both compact levels were not
+signed off in this round, and stand on their own checks and the ECO's
+proofs until they are.
