@@ -144,11 +144,17 @@ Level              Verdict                   Setup SS  Hold FF  Power     IR dro
                    ir and goals failed only
                    on their pending rows
 ``wpq_b0``         PASS, 29 passed           +69.9 ps  +5.1 ps  103.6 mW  0.79%    51 min
+``wpq_poison``     PASS, 29 passed           +37.0 ps  +9.3 ps  141.0 mW  1.04%    44 min
 =================  ========================  ========  =======  ========  =======  ========
 
-Before the mend the same levels gave setup +97.9, +70.1 and +71.8 ps and
-hold +9.3, +5.1 and +5.1 ps (``runs/07_release.rst``,
-``runs/17_release.rst``). The worst setup path of both B0 levels now
+Before the mend the same levels gave setup +97.9, +70.1, +71.8 and
++65.8 ps and hold +9.3, +5.1, +5.1 and +9.3 ps (``runs/07_release.rst``,
+``runs/17_release.rst``). The worst setup path of ``wpq_poison`` is now
+the mend's own, from ``lk_valid`` through the copied cone into
+``u_lk_if.lk_ready`` (+37.0 ps), while on the base the same path keeps
+more than the base's worst of +97.5 ps. Why the two differ was not
+traced. The revision's walk loop keeps +81.2 ps
+from a macro, as before, and +65.8 ps from the probe pointer. The worst setup path of both B0 levels now
 runs from ``hw_valid`` into the lookup buffer
 (``u_lk_if.g_entry[0].stored[10]``). Why ``wpq_b0`` lost 1.9 ps of setup
 was not traced. The 900 MHz base's worst loop path is +122.3 ps from a
@@ -166,7 +172,7 @@ then removed. ``equiv`` now decides every register of the mended
 revision. A whole run without the rows is still to be made.
 
 A run took 50 to 70 minutes, most of its end in the single-threaded
-routing and static drop checks. ``wpq_poison``, ``wpq_a1``,
-``wpq_poison_a1``, both 1 GHz levels and both compact levels were not
+routing and static drop checks. ``wpq_a1``, ``wpq_poison_a1``, both
+1 GHz levels and both compact levels were not
 signed off in this round, and stand on their own checks and the ECO's
 proofs until they are.

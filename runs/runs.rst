@@ -258,15 +258,16 @@ edges above the real track capacity.
        each base with terms from the routed netlist, taken over on each
        poison revision, the reset term's net buffered by the repair; A1's
        metal change again on the mended A0 databases; whole sign-off runs
-       with ``--record`` of ``wpq``, ``wpq_poison_b0`` and the levels that
-       ``runs/18_mend.rst`` lists
+       with ``--record`` of the four levels that ``runs/18_mend.rst``
+       lists
      - routed
-     - +97.5 (``wpq``) and +69.3 (``wpq_poison_b0``) at sign-off
+     - +97.5, +37.0, +69.9 and +69.3 at sign-off (``wpq``,
+       ``wpq_poison``, ``wpq_b0``, ``wpq_poison_b0``)
      - 0
-     - +9.3 and +5.1 at sign-off
+     - +9.3, +9.3, +5.1 and +5.1 at sign-off
      - not counted
      - 0
-     - 39,180 and 39,386
+     - 39,180 to 39,386
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at

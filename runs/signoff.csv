@@ -365,20 +365,20 @@ wpq_poison,bench_stride_lookup_interval,2.01
 wpq_poison,bench_stride_mean_probes,1.02
 wpq_poison,bench_sustained_from_ns,3741
 wpq_poison,bench_sustained_to_ns,17073
-wpq_poison,cell_area_um2,10223.6
+wpq_poison,cell_area_um2,10223.9
 wpq_poison,core_area_um2,71569.1
 wpq_poison,die_area_um2,72734.4
-wpq_poison,eco_cells,19
-wpq_poison,excepted_endpoints,616
+wpq_poison,eco_cells,24
+wpq_poison,excepted_endpoints,622
 wpq_poison,exceptions,10
 wpq_poison,hold_slack_ns,0.009347
 wpq_poison,max_delays_ns,1.111
 wpq_poison,period_ns,1.111
-wpq_poison,power_mw,141.01
-wpq_poison,setup_slack_ns,0.065771
-wpq_poison,synth_cells,49809
+wpq_poison,power_mw,141.013
+wpq_poison,setup_slack_ns,0.037021
+wpq_poison,synth_cells,49878
 wpq_poison,timed_endpoints,65510
-wpq_poison,wire_length_um,1.14512e+06
+wpq_poison,wire_length_um,1.14542e+06
 wpq_poison_a1,bench_ack_wait_full,5
 wpq_poison_a1,bench_ack_wait_half,23
 wpq_poison_a1,bench_ack_wait_max,7
