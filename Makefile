@@ -230,7 +230,7 @@ ci:
 
 ci-function:
 	signoff run signoff/wpq.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	$(MAKE) mend-tests mend-tests-bad
+	$(MAKE) mend-tests mend-tests-bad mend-tests-release-bad
 
 ci-revisions:
 	$(MAKE) poison-sources

@@ -471,12 +471,14 @@ edge after ``rst_n`` falls, counting the first edge after the fall as the
 first, and at every later edge until the reset has been released. No
 write, lookup or read beat is therefore transferred from that edge on. It
 is the fifth edge when the fall comes too close to the first edge for the
-synchronizer to take it there. ``rsp_valid``, ``dw_valid`` and
+synchronizer to take it there. In test mode, with the synchronizer
+bypassed, it is the second edge. ``rsp_valid``, ``dw_valid`` and
 ``dr_valid`` are 0 within 6 ``clk`` cycles of the fall. ``hw_ready``,
 ``lk_ready`` and the three valids stay 0 until the reset has been released
-and the initialization has ended. ``dr_rready`` rises when the reset is
-released, so that beats still outstanding are discarded during the
-initialization. A transfer offered by the block when the reset arrives is
+and the initialization has ended. ``dr_rready`` is 1 again from the fifth
+``clk`` edge after ``rst_n`` rises (the sixth when the rise comes too
+close to the first edge), so that beats still outstanding are discarded
+during the initialization. A transfer offered by the block when the reset arrives is
 withdrawn. A write that was accepted but
 not acknowledged may or may not be in the mirror ring, and a replay
 recovers it only if both its data beat and header were accepted.

@@ -62,9 +62,40 @@ and a lookup offered at every edge, seven of the 13 cases with
     MENDTEST reset_ready PASS cases 13 checked 13 edges 4397: hw_ready 0 from edge 4, lk_ready 0 from
       edge 4, dr_rready 0 from edge 4
 
-The locked bench passes on the mended A0 copy (design 14 of 14, bench 14
-of 14, the same figures as before to the last digit). The tests do not
-cover ``dr_rready`` after the reset's release, or a reset in test mode.
+Two more tests cover a reset in test mode and the reset's release.
+``test_mode_reset`` repeats the reset cases with ``test_mode`` at 1 from
+power-on, where the synchronizer is bypassed and the ready signals must
+be 0 from the second edge. It fails on the present RTL for the same
+fault. ``reset_release`` releases the reset at ten phases, six times in
+the middle of a replay, with a DRAM model that answers reads after a set
+latency. It checks that ``dr_rready`` is 1 from the fifth edge after the
+rise, that beats from before the reset are taken before the first read
+request, that each replay's count and stop code match the model's
+contents, and that the first write and lookup after the release are
+acknowledged and answered correctly. It passes on the present RTL, where
+the release is unchanged, so it is seen to fail on the mended A0 copy
+with ``tests/mend/release_bad.patch``, a deliberate bug that holds
+``dr_rready`` at 0 through the initialization (``make
+mend-tests-release-bad``).
+
+::
+
+    every mended copy:
+    MENDTEST test_mode_reset PASS cases 11 checked 11 edges 3728: hw_ready 0 from edge 2, lk_ready 0
+      from edge 2, dr_rready 0 from edge 2
+    MENDTEST reset_release PASS cases 10 checked 10 edges 22569: dr_rready 1 from edge 5, hw_ready 4
+      to 4 and lk_ready 4 to 4 edges after the start's last DRAM write, 6 replays of 5 to 25 records
+    present RTL:
+    MENDTEST test_mode_reset FAIL cases 11 checked 11 failed 11: edge 2: hw_ready 1 in 5, lk_ready 1
+      in 8, dr_rready 1 in 11; hw_ready 0 from edge 3, lk_ready 0 from edge 3, dr_rready 0 from edge 3
+    mended A0 copy with the deliberate bug:
+    MENDTEST reset_release FAIL cases 10 checked 10 failed 10: edge 5: dr_rready 0 in 10; dr_rready 1
+      from edge 262, ...
+
+Every replay of the release test stops on the record's magic, and no
+lookup is offered before the write to its line. The locked bench passes
+on the mended A0 copy (design 14 of 14, bench 14 of 14, the same figures
+as before to the last digit).
 
 The ECO
 -------
@@ -152,13 +183,18 @@ Before the mend the same levels gave setup +97.9, +70.1, +71.8 and
 ``runs/17_release.rst``). The worst setup path of ``wpq_poison`` is now
 the mend's own, from ``lk_valid`` through the copied cone into
 ``u_lk_if.lk_ready`` (+37.0 ps), while on the base the same path keeps
-more than the base's worst of +97.5 ps. Why the two differ was not
-traced. The revision's walk loop keeps +81.2 ps
-from a macro, as before, and +65.8 ps from the probe pointer. The worst setup path of both B0 levels now
-runs from ``hw_valid`` into the lookup buffer
-(``u_lk_if.g_entry[0].stored[10]``). Why ``wpq_b0`` lost 1.9 ps of setup
-was not traced. The 900 MHz base's worst loop path is +122.3 ps from a
-macro, as before the mend, and +108.8 ps from the probe pointer (``make
++100.5 ps. The difference lies in the ECO's repair. On the base it
+swapped the copied AND5 in front of ``u_lk_if.lk_ready`` to the low
+threshold. On the revision its sizing made the walk loop's near misses
+worse, so the repair was taken back whole, and the gate kept its regular
+threshold. It sits 50 um from the register and drives 12.7 fF of wire,
+which takes 165 ps against 109 ps on the base. The revision's walk loop
+keeps +81.2 ps from a macro, as before, and +65.8 ps from the probe
+pointer. The worst setup path of both B0 levels now runs from
+``hw_valid`` into the lookup buffer (``u_lk_if.g_entry[0].stored[10]``)
+and passes no new cell. Why ``wpq_b0`` lost 1.9 ps of setup was not
+traced. The 900 MHz base's worst loop path is +122.3 ps from a macro, as
+before the mend, and +108.8 ps from the probe pointer (``make
 loop-paths``). ``frozen`` of ``wpq_poison_b0`` counts 78 cells added (the
 poison ECO's 70 and the mend's 8) and 3 removed, and keeps ports, pins,
 pin order, outline, clock tree and M8 and M9.

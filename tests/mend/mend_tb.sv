@@ -2,13 +2,17 @@
 
 module mend_tb;
 
-  localparam bit [7:0] REG_CONTROL    = 8'h04;
-  localparam bit [7:0] REG_STATUS     = 8'h08;
-  localparam bit [7:0] REG_RING_BASE  = 8'h0C;
-  localparam bit [7:0] REG_FIRST_SEQ  = 8'h10;
-  localparam bit [7:0] REG_LIVE_COUNT = 8'h1C;
+  localparam bit [7:0] REG_CONTROL      = 8'h04;
+  localparam bit [7:0] REG_STATUS       = 8'h08;
+  localparam bit [7:0] REG_RING_BASE    = 8'h0C;
+  localparam bit [7:0] REG_FIRST_SEQ    = 8'h10;
+  localparam bit [7:0] REG_LIVE_COUNT   = 8'h1C;
+  localparam bit [7:0] REG_REPLAY_COUNT = 8'h20;
+  localparam bit [7:0] REG_REPLAY_STOP  = 8'h24;
 
   localparam int STATE_IDLE       = 1;
+  localparam int STATE_REPLAY     = 2;
+  localparam int STATE_CLEAR      = 3;
   localparam int STATE_RUN        = 4;
   localparam int STATE_PFAIL_DONE = 6;
 
@@ -198,6 +202,7 @@ module mend_tb;
   } checkpoint_t;
 
   offer_t      hw_queue [$];
+  offer_t      lk_queue [$];
   bit          hw_stream = 0;
   bit          lk_stream = 0;
   bit          hw_taken = 0;
@@ -233,6 +238,49 @@ module mend_tb;
   bit     sample_low [$];
   bit     sample_hw_taken [$];
   bit     sample_lk_taken [$];
+
+  // DRAM behind both ports
+  typedef struct {
+    bit [511:0] data;
+    int         left;
+  } read_t;
+
+  bit         dram_on = 0;
+  bit [511:0] dram [bit [33:0]];
+  read_t      beats [$];
+  int         read_latency = 8;
+  int         header_beats = 0;
+  int         checkpoint_beats = 0;
+  int         header_target = 0;
+  int         checkpoint_target = 0;
+  longint     start_done_edge = 0;
+
+  // The release passes the same synchronizer and unit reset registers as the fall, so the logic
+  // runs from the fourth edge after the rise and a registered ready is 1 from the fifth.
+  localparam int RELEASE_EDGE = 5;
+  localparam int INIT_CYCLES  = 256;
+
+  bit        release_watch = 0;
+  longint    rise_base = 0;
+  bit [31:0] post_seq = 0;
+  write_t    post_writes [$];
+  offer_t    post_lookups [$];
+  int        acks_seen = 0;
+  int        answers_seen = 0;
+  longint    hw_open_edge = 0;
+  longint    lk_open_edge = 0;
+  longint    dr_up_edge = 0;
+  longint    dr_down_edge = 0;
+  bit        dr_checked = 0;
+  bit        dr_at_release_edge = 0;
+  longint    busy_edge = 0;
+  string     busy_port = "";
+  longint    first_beat_edge = 0;
+  int        first_beat_stale = 0;
+  int        stale_left = 0;
+  longint    request_edges [$];
+  bit [33:0] request_addrs [$];
+  int        stale_at_request = 0;
 
   // power-fail window
   bit     pf_watch = 0;
@@ -318,7 +366,48 @@ module mend_tb;
       sample_lk_taken.push_back(lk_now);
     end
     if (pf_watch && e >= pf_edge - 1 && e <= pf_edge + 40) pf_ready.push_back(hw_ready === 1'b1);
+    if (dram_on) dram_edge(e);
+    if (release_watch && e > rise_base) after_release(e, hw_now, lk_now);
   endtask
+
+  function automatic bit [511:0] dram_line(bit [33:0] addr);
+    return dram.exists(addr) ? dram[addr] : '0;
+  endfunction
+
+  function automatic void dram_edge(longint e);
+    bit [511:0] line;
+    bit [33:0]  offset;
+
+    // read data, each beat offered once its latency has passed with dr_rready at 1
+    if (dr_rvalid === 1'b1 && dr_rready === 1'b1 && beats.size() != 0 && beats[0].left == 0) begin
+      beats.pop_front();
+      if (release_watch && e > rise_base && first_beat_edge == 0) begin
+        first_beat_edge = e;
+        first_beat_stale = stale_left > 0;
+      end
+      if (stale_left > 0) stale_left--;
+    end
+    if (dr_rready === 1'b1) foreach (beats[i]) if (beats[i].left > 0) beats[i].left--;
+    if (dr_valid === 1'b1 && dr_ready === 1'b1) begin
+      beats.push_back('{data: dram_line(dr_addr), left: read_latency});
+      if (release_watch && e > rise_base) begin
+        if (request_edges.size() == 0) stale_at_request = stale_left;
+        request_edges.push_back(e);
+        request_addrs.push_back(dr_addr);
+      end
+    end
+
+    if (dw_valid === 1'b1 && dw_ready === 1'b1) begin
+      line = dram_line(dw_addr);
+      for (int i = 0; i < 64; i++) if (dw_be[i]) line[8*i +: 8] = dw_data[8*i +: 8];
+      dram[dw_addr] = line;
+      offset = dw_addr - RING_LINE;
+      if (offset >= 34'd4096 && offset < 34'd6144) header_beats++;
+      if (offset == 34'd6144 || offset == 34'd6145) checkpoint_beats++;
+      if (start_done_edge == 0 && header_beats >= header_target && checkpoint_beats >= checkpoint_target)
+        start_done_edge = e;
+    end
+  endfunction
 
   function automatic int oldest_without(string field);
     foreach (writes[i]) begin
@@ -397,6 +486,89 @@ module mend_tb;
     end
   endfunction
 
+  // from the edge after the release, rise_base + 1 being the first
+  function automatic void after_release(longint e, bit hw_now, bit lk_now);
+    longint k;
+    k = e - rise_base;
+
+    if (hw_now)
+      post_writes.push_back('{taken: e, seq: post_seq + post_writes.size(), addr: hw_addr, data: hw_data, mask: hw_mask,
+                              poison: hw_poison, data_edge: 0, header_edge: 0, home_edge: 0, ack_edge: 0});
+    if (lk_now) post_lookups.push_back('{offer_edge: e, addr: lk_addr, data: '0, mask: '0, poison: 0});
+    if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
+      if (rsp_kind === 1'b1) on_answer(e);
+      else on_post_ack(e);
+    end
+
+    if (hw_ready === 1'b1 && hw_open_edge == 0) hw_open_edge = e;
+    if (lk_ready === 1'b1 && lk_open_edge == 0) lk_open_edge = e;
+    if (dr_rready === 1'b1 && dr_up_edge == 0) dr_up_edge = e;
+    if (k == RELEASE_EDGE) dr_at_release_edge = dr_rready === 1'b1;
+    if (dr_checked && k >= RELEASE_EDGE && dr_rready !== 1'b1 && dr_down_edge == 0) dr_down_edge = e;
+
+    if (k <= INIT_CYCLES && busy_edge == 0 && (rsp_valid !== 1'b0 || dw_valid !== 1'b0 || dr_valid !== 1'b0)) begin
+      busy_edge = e;
+      busy_port = rsp_valid !== 1'b0 ? "rsp_valid" : dw_valid !== 1'b0 ? "dw_valid" : "dr_valid";
+    end
+  endfunction
+
+  function automatic string mirror_fault(write_t w);
+    bit [511:0] beat;
+    bit [255:0] half;
+    if (dram_line(RING_LINE + w.seq[11:0]) !== w.data) return "data beat";
+    beat = dram_line(RING_LINE + 34'd4096 + w.seq[11:1]);
+    half = w.seq[0] ? beat[511:256] : beat[255:0];
+    if (half[31:0] != w.seq || half[191:176] != HEADER_MAGIC || half[127:64] != w.mask || half[161:128] != w.addr
+        || half[162] != w.poison || half[63:32] != record_crc(w.data, w.mask, w.seq, w.poison, w.addr))
+      return "header";
+    return "";
+  endfunction
+
+  function automatic void on_post_ack(longint e);
+    write_t w;
+    string  fault;
+    if (acks_seen >= post_writes.size()) begin
+      note($sformatf("acknowledgement of %08h at +%0d with no write waiting", rsp_data[31:0], e - rise_base));
+      return;
+    end
+    w = post_writes[acks_seen];
+    if (rsp_data[31:0] !== w.seq || rsp_data[511:32] !== '0)
+      note($sformatf("acknowledgement at +%0d carries %08h, expected %08h", e - rise_base, rsp_data[31:0], w.seq));
+    fault = mirror_fault(w);
+    if (fault != "") note($sformatf("write %08h acknowledged at +%0d before DRAM held its %s", w.seq, e - rise_base, fault));
+    post_writes[acks_seen].ack_edge = e;
+    acks_seen++;
+  endfunction
+
+  // A write accepted after the lookup may already be home when the response leaves, so DRAM is
+  // compared only for a write that the lookup must observe.
+  function automatic void on_answer(longint e);
+    offer_t     l;
+    int         w;
+    bit [511:0] home;
+    bit [7:0]   want;
+    if (answers_seen >= post_lookups.size()) begin
+      note($sformatf("lookup response at +%0d with no lookup waiting", e - rise_base));
+      return;
+    end
+    l = post_lookups[answers_seen];
+    answers_seen++;
+    w = -1;
+    foreach (post_writes[i]) if (post_writes[i].addr == l.addr && post_writes[i].taken <= l.offer_edge) w = i;
+    if (rsp_poison !== 1'b0) note($sformatf("lookup of %09h answered at +%0d with rsp_poison 1", l.addr, e - rise_base));
+    home = dram_line(l.addr);
+    for (int b = 0; b < 64; b++) begin
+      want = w < 0 ? 8'd0 : post_writes[w].data[8*b +: 8];
+      if (rsp_cover[b] === 1'b1 ? w < 0 || rsp_data[8*b +: 8] !== want
+                                : rsp_data[8*b +: 8] !== 8'd0 || w >= 0 && home[8*b +: 8] !== want) begin
+        note($sformatf("lookup of %09h at +%0d answered at +%0d with byte %0d wrong (cover %0d, %s)", l.addr,
+                       l.offer_edge - rise_base, e - rise_base, b, rsp_cover[b],
+                       w < 0 ? "no write before it" : $sformatf("write %08h before it", post_writes[w].seq)));
+        break;
+      end
+    end
+  endfunction
+
   // host drivers, each change half a cycle ahead of the edge
   always @(negedge clk) begin
     if (hw_valid && hw_taken) hw_valid = 0;
@@ -421,12 +593,24 @@ module mend_tb;
 
     if (lk_valid && lk_taken) lk_valid = 0;
     lk_taken = 0;
-    if (!lk_valid && lk_stream) begin
-      lk_addr = host_line();
-      lk_valid = 1;
+    if (!lk_valid) begin
+      if (lk_queue.size() != 0 && edge_count + 1 >= lk_queue[0].offer_edge) begin
+        offer_t l;
+        l = lk_queue.pop_front();
+        lk_addr = l.addr;
+        lk_valid = 1;
+      end else if (lk_stream) begin
+        lk_addr = host_line();
+        lk_valid = 1;
+      end
     end
 
-    dr_rvalid = dr_hold;
+    if (dram_on && beats.size() != 0 && beats[0].left == 0) begin
+      dr_rvalid = 1;
+      dr_rdata = beats[0].data;
+    end else begin
+      dr_rvalid = dr_hold;
+    end
   end
 
   function automatic void queue_write(longint offer_edge);
@@ -485,7 +669,7 @@ module mend_tb;
   endtask
 
   // resets and starts
-  task automatic power_on();
+  task automatic power_on(bit in_test_mode = 0);
     rst_n = 0;
     reg_rst_n = 0;
     hw_valid = 0;
@@ -501,7 +685,7 @@ module mend_tb;
     reg_wdata = 0;
     pwr_fail = 0;
     scan_en = 0;
-    test_mode = 0;
+    test_mode = in_test_mode;
     scan_in = 0;
     hw_addr = 0;
     hw_data = 0;
@@ -729,6 +913,11 @@ module mend_tb;
   localparam int READY_SIGNALS = 3;
   localparam int CLOSED_EDGE = 4;
 
+  // the two synchronizer edges are bypassed in test mode
+  localparam int TEST_MODE_CLOSED_EDGE = 2;
+
+  int    closed_edge = CLOSED_EDGE;
+
   string ready_names [READY_SIGNALS] = '{"hw_ready", "lk_ready", "dr_rready"};
   int    closed_edge_open [READY_SIGNALS];
   int    worst_held [READY_SIGNALS];
@@ -803,19 +992,19 @@ module mend_tb;
         if (ready_at(s, k)) held[s] = k + 1;
       end
       if (held[s] > worst_held[s]) worst_held[s] = held[s];
-      if (CLOSED_EDGE <= limit && ready_at(s, CLOSED_EDGE)) closed_edge_open[s]++;
-      for (int k = CLOSED_EDGE; k <= limit; k++)
+      if (closed_edge <= limit && ready_at(s, closed_edge)) closed_edge_open[s]++;
+      for (int k = closed_edge; k <= limit; k++)
         if (ready_at(s, k)) begin
           note($sformatf("edge %0d: %s 1", k, ready_names[s]));
           break;
         end
     end
     transfers = 0;
-    for (int k = CLOSED_EDGE; k <= span; k++) transfers += sample_hw_taken[k - 1] + sample_lk_taken[k - 1];
-    if (transfers != 0) note($sformatf("%0d transfers on the host links from edge %0d to edge %0d", transfers, CLOSED_EDGE, span));
+    for (int k = closed_edge; k <= span; k++) transfers += sample_hw_taken[k - 1] + sample_lk_taken[k - 1];
+    if (transfers != 0) note($sformatf("%0d transfers on the host links from edge %0d to edge %0d", transfers, closed_edge, span));
 
-    line = $sformatf("MENDCASE reset_ready %0d fall +%0d ps after edge, %0d edges of traffic%s, low to edge %0d, dr_rvalid %0d:",
-                     number, c.fall_ps, c.traffic, c.at_open ? " from the open" : "", last_low, c.hold);
+    line = $sformatf("MENDCASE %s %0d fall +%0d ps after edge, %0d edges of traffic%s, low to edge %0d, dr_rvalid %0d:",
+                     test_name, number, c.fall_ps, c.traffic, c.at_open ? " from the open" : "", last_low, c.hold);
     for (int s = 0; s < READY_SIGNALS; s++)
       line = {line, $sformatf(" %s first 0 at edge %0d held from %0d;", ready_names[s], first_zero[s], held[s])};
     $display("%s window to edge %0d: %s", line, span, errors.size() == 0 ? "pass" : "fail");
@@ -826,9 +1015,26 @@ module mend_tb;
     reset_edges += span;
   endtask
 
+  task automatic reset_summary(int count);
+    string line;
+    line = "";
+    for (int s = 0; s < READY_SIGNALS; s++)
+      line = {line, $sformatf("%s%s 0 from edge %0d", s == 0 ? "" : ", ", ready_names[s], worst_held[s])};
+    if (reset_failed == 0 && count > 0)
+      $display("MENDTEST %s PASS cases %0d checked %0d edges %0d: %s", test_name, count, count, reset_edges, line);
+    else begin
+      string counts;
+      counts = "";
+      for (int s = 0; s < READY_SIGNALS; s++)
+        counts = {counts, $sformatf("%s%s 1 in %0d", s == 0 ? "" : ", ", ready_names[s], closed_edge_open[s])};
+      $display("MENDTEST %s FAIL cases %0d checked %0d failed %0d: edge %0d: %s; %s; first %s", test_name, count,
+               count, reset_failed, closed_edge, counts, line, reset_first_failure);
+      $error("%s failed", test_name);
+    end
+  endtask
+
   task automatic test_reset_ready();
     reset_case_t cases [$];
-    string line;
     cases = '{
       '{fall_ps: 10,   traffic: 1,  low: 8,  rise_ps: 500,  hold: 0, at_open: 0},
       '{fall_ps: 280,  traffic: 2,  low: 9,  rise_ps: 20,   hold: 1, at_open: 0},
@@ -846,20 +1052,310 @@ module mend_tb;
     };
     power_on();
     foreach (cases[i]) reset_case(i + 1, cases[i]);
+    reset_summary(cases.size());
+  endtask
 
-    line = "";
-    for (int s = 0; s < READY_SIGNALS; s++)
-      line = {line, $sformatf("%s%s 0 from edge %0d", s == 0 ? "" : ", ", ready_names[s], worst_held[s])};
-    if (reset_failed == 0 && cases.size() > 0)
-      $display("MENDTEST reset_ready PASS cases %0d checked %0d edges %0d: %s", cases.size(), cases.size(), reset_edges, line);
+  // The pins act as synchronous resets in test mode, so the whole run, power-on included, is in
+  // test mode with the functional clocks.
+  task automatic test_test_mode_reset();
+    reset_case_t cases [$];
+    // both edges of the pin within the 445 ps budget of the test ports
+    cases = '{
+      '{fall_ps: 10,  traffic: 1,  low: 8,  rise_ps: 445, hold: 0, at_open: 0},
+      '{fall_ps: 280, traffic: 2,  low: 9,  rise_ps: 20,  hold: 1, at_open: 0},
+      '{fall_ps: 445, traffic: 3,  low: 10, rise_ps: 300, hold: 0, at_open: 0},
+      '{fall_ps: 150, traffic: 4,  low: 8,  rise_ps: 150, hold: 1, at_open: 0},
+      '{fall_ps: 420, traffic: 5,  low: 12, rise_ps: 420, hold: 1, at_open: 0},
+      '{fall_ps: 1,   traffic: 6,  low: 8,  rise_ps: 100, hold: 0, at_open: 0},
+      '{fall_ps: 330, traffic: 40, low: 11, rise_ps: 10,  hold: 1, at_open: 0},
+      '{fall_ps: 60,  traffic: 41, low: 8,  rise_ps: 250, hold: 0, at_open: 0},
+      '{fall_ps: 10,  traffic: 1,  low: 8,  rise_ps: 380, hold: 1, at_open: 1},
+      '{fall_ps: 445, traffic: 2,  low: 9,  rise_ps: 60,  hold: 0, at_open: 1},
+      '{fall_ps: 200, traffic: 3,  low: 8,  rise_ps: 200, hold: 1, at_open: 1}
+    };
+    closed_edge = TEST_MODE_CLOSED_EDGE;
+    power_on(1);
+    foreach (cases[i]) reset_case(i + 1, cases[i]);
+    reset_summary(cases.size());
+  endtask
+
+  // release of the core reset
+  typedef struct {
+    int        traffic;
+    int        fall_ps;
+    int        low;
+    int        rise_ps;
+    bit        replay;
+    bit [31:0] first;
+    int        latency;
+    int        cut;
+  } release_case_t;
+
+  typedef struct {
+    bit        found;
+    bit [31:0] next;
+    int        count;
+    int        stop;
+  } replay_t;
+
+  bit     replay_cut = 0;
+  int     release_failed = 0;
+  string  release_first_failure = "";
+  int     release_dr_low = 0;
+  longint worst_dr_up = 0;
+  longint open_least [2] = '{-1, -1};
+  longint open_most [2] = '{-1, -1};
+  int     replays = 0;
+  int     records_least = -1;
+  int     records_most = -1;
+  longint release_edges = 0;
+
+  // replay as the mirror ring in DRAM gives it
+  function automatic replay_t replay_reference();
+    replay_t    r;
+    bit [511:0] slot [2];
+    bit         valid [2];
+    bit [511:0] beat;
+    bit [511:0] data;
+    bit [255:0] half;
+    int         pick;
+
+    for (int k = 0; k < 2; k++) begin
+      slot[k] = dram_line(RING_LINE + 34'd6144 + k);
+      valid[k] = slot[k][79:64] == CHECKPOINT_MAGIC && slot[k][127:96] == checkpoint_crc(slot[k][95:0]);
+    end
+    r = '{found: valid[0] || valid[1], next: 0, count: 0, stop: 0};
+    if (!r.found) return r;
+    pick = valid[1] && (!valid[0] || slot[1][31:0] - slot[0][31:0] < 32'h8000_0000) ? 1 : 0;
+    r.next = slot[pick][31:0];
+
+    for (int n = 0; n <= 4096; n++) begin
+      beat = dram_line(RING_LINE + 34'd4096 + r.next[11:1]);
+      half = r.next[0] ? beat[511:256] : beat[255:0];
+      data = dram_line(RING_LINE + r.next[11:0]);
+      if (half[191:176] != HEADER_MAGIC) r.stop = 1;
+      else if (half[31:0] != r.next) r.stop = 2;
+      else if (half[63:32] != record_crc(data, half[127:64], r.next, half[162], half[161:128])) r.stop = 3;
+      if (r.stop != 0) break;
+      r.count++;
+      r.next++;
+    end
+    return r;
+  endfunction
+
+  function automatic string since_rise(longint e);
+    return e == 0 ? "none" : $sformatf("+%0d", e - rise_base);
+  endfunction
+
+  task automatic release_case(int number, release_case_t c);
+    bit [31:0] status;
+    bit [31:0] count;
+    bit [31:0] stop;
+    bit [33:0] line;
+    replay_t   reference;
+    string     situation;
+    string     start;
+    string     result;
+    int        stale;
+    int        polls;
+    longint    open_edges [2];
+
+    errors.delete();
+
+    // host traffic, an idle host, or a replay still reading
+    if (replay_cut) begin
+      situation = "during a replay";
+    end else if (c.traffic > 0) begin
+      situation = $sformatf("%0d edges of traffic", c.traffic);
+      hw_stream = 1;
+      lk_stream = 1;
+      wait_edges(c.traffic);
+    end else begin
+      situation = "idle";
+      wait_edges(40);
+    end
+
+    // Fall. The streams run on until the links have closed, so their last offers wait through the
+    // release, and a write and a lookup of one line follow them.
+    fall_base = edge_count;
+    #(c.fall_ps / 1000.0) rst_n = 0;
+    tracking = 0;
+    if (c.cut == 0) begin
+      line = host_line();
+      hw_queue.push_back('{offer_edge: fall_base + c.low, addr: line, data: random_line(), mask: '1, poison: 1'b0});
+      lk_queue.push_back('{offer_edge: fall_base + c.low, addr: line, data: '0, mask: '0, poison: 1'b0});
+    end
+
+    post_writes.delete();
+    post_lookups.delete();
+    request_edges.delete();
+    request_addrs.delete();
+    acks_seen = 0;
+    answers_seen = 0;
+    hw_open_edge = 0;
+    lk_open_edge = 0;
+    dr_up_edge = 0;
+    dr_down_edge = 0;
+    dr_at_release_edge = 0;
+    busy_edge = 0;
+    first_beat_edge = 0;
+    stale_at_request = 0;
+
+    wait_edge(fall_base + c.low + (c.rise_ps < c.fall_ps));
+    hw_stream = 0;
+    lk_stream = 0;
+    #(c.rise_ps / 1000.0) rst_n = 1;
+    rise_base = edge_count;
+    stale = beats.size();
+    stale_left = stale;
+    dr_checked = 1;
+    release_watch = 1;
+
+    // start command once the initialization has ended
+    reg_write(REG_RING_BASE, {11'd0, RING_BASE});
+    wait_state(STATE_IDLE);
+    read_latency = c.latency;
+    if (c.replay) begin
+      reference = replay_reference();
+      if (!reference.found) note("no valid checkpoint in DRAM before the replay");
+      start = "replay";
+      header_target = 1024 + reference.next[0];
+      checkpoint_target = 0;
+    end else begin
+      reg_write(REG_FIRST_SEQ, c.first);
+      reference = '{found: 1, next: c.first, count: 0, stop: 0};
+      start = $sformatf("empty start at %08h", c.first);
+      header_target = 2048;
+      checkpoint_target = 4;
+    end
+    post_seq = reference.next;
+    header_beats = 0;
+    checkpoint_beats = 0;
+    start_done_edge = 0;
+    dr_checked = !c.replay;
+    reg_write(REG_CONTROL, c.replay ? 32'h2 : 32'h1);
+
+    // the next case falls while this replay still waits for beats
+    if (c.cut > 0) begin
+      wait_edges(c.cut);
+      if (beats.size() == 0) note("no read beat due at the end of the start");
+      replay_cut = 1;
+      result = $sformatf("reset %0d edges after the start's acknowledge with %0d reads requested and %0d beats due",
+                         c.cut, request_edges.size(), beats.size());
+    end else begin
+      replay_cut = 0;
+
+      // RUN means open links, so both ready signals must have risen by the read's acknowledge
+      for (polls = 0; polls < 400; polls++) begin
+        reg_read(REG_STATUS, status);
+        if (status[2:0] != STATE_REPLAY && status[2:0] != STATE_CLEAR) break;
+      end
+      if (status[2:0] != STATE_RUN) note($sformatf("STATUS %08h after %0d reads", status, polls + 1));
+      else if (hw_open_edge == 0 || lk_open_edge == 0)
+        note($sformatf("STATUS reads RUN at +%0d with hw_ready first 1 at %s and lk_ready at %s", edge_count - rise_base,
+                       since_rise(hw_open_edge), since_rise(lk_open_edge)));
+      dr_checked = 1;
+
+      if (c.replay) begin
+        reg_read(REG_REPLAY_COUNT, count);
+        reg_read(REG_REPLAY_STOP, stop);
+        if (count != reference.count || stop[1:0] != reference.stop)
+          note($sformatf("REPLAY_COUNT %0d REPLAY_STOP %0d, expected %0d and %0d from DRAM", count, stop[1:0],
+                         reference.count, reference.stop));
+        replays++;
+        if (records_least < 0 || reference.count < records_least) records_least = reference.count;
+        if (reference.count > records_most) records_most = reference.count;
+      end
+
+      // ready against the start's own DRAM writes
+      open_edges = '{hw_open_edge, lk_open_edge};
+      if (start_done_edge == 0) note($sformatf("%0d header and %0d checkpoint beats of the start accepted, expected %0d and %0d",
+                                              header_beats, checkpoint_beats, header_target, checkpoint_target));
+      for (int s = 0; s < 2; s++) begin
+        if (open_edges[s] == 0 || start_done_edge == 0) continue;
+        if (open_edges[s] <= start_done_edge)
+          note($sformatf("%s 1 at +%0d, before the start's last DRAM write at +%0d", ready_names[s],
+                         open_edges[s] - rise_base, start_done_edge - rise_base));
+        if (open_least[s] < 0 || open_edges[s] - start_done_edge < open_least[s]) open_least[s] = open_edges[s] - start_done_edge;
+        if (open_edges[s] - start_done_edge > open_most[s]) open_most[s] = open_edges[s] - start_done_edge;
+      end
+
+      // the offers held through the release
+      for (int n = 0; n < 3000; n++) begin
+        if (hw_queue.size() == 0 && lk_queue.size() == 0 && !hw_valid && !lk_valid && acks_seen == post_writes.size()
+            && answers_seen == post_lookups.size())
+          break;
+        @(sampled);
+      end
+      if (post_writes.size() == 0 || post_lookups.size() == 0 || acks_seen != post_writes.size()
+          || answers_seen != post_lookups.size())
+        note($sformatf("%0d writes and %0d lookups after the release, %0d acknowledged and %0d answered", post_writes.size(),
+                       post_lookups.size(), acks_seen, answers_seen));
+      result = $sformatf("hw_ready %s, lk_ready %s, start's DRAM writes done %s, %0d writes from %08h acknowledged, %0d lookups answered",
+                         since_rise(hw_open_edge), since_rise(lk_open_edge), since_rise(start_done_edge),
+                         acks_seen, reference.next, answers_seen);
+    end
+    release_watch = 0;
+    dr_checked = 0;
+    release_edges += edge_count - rise_base;
+
+    // read port
+    if (!dr_at_release_edge) note($sformatf("edge %0d: dr_rready 0", RELEASE_EDGE));
+    else if (dr_down_edge != 0) note($sformatf("dr_rready 0 at +%0d with no replay running", dr_down_edge - rise_base));
+    if (dr_up_edge != 0 && dr_up_edge - rise_base > worst_dr_up) worst_dr_up = dr_up_edge - rise_base;
+    if (busy_edge != 0) note($sformatf("%s 1 at +%0d, within the initialization", busy_port, busy_edge - rise_base));
+    if (stale_at_request != 0)
+      note($sformatf("%0d of %0d beats from before the reset still due at the first read request", stale_at_request, stale));
+    if (c.replay && request_edges.size() >= 2
+        && (request_addrs[0] - RING_LINE < 34'd6144 || request_addrs[0] - RING_LINE > 34'd6145
+            || request_addrs[1] - RING_LINE < 34'd6144 || request_addrs[1] - RING_LINE > 34'd6145
+            || request_addrs[0] == request_addrs[1]))
+      note($sformatf("replay first read %09h and %09h, not both checkpoint slots", request_addrs[0], request_addrs[1]));
+    if (!c.replay && stale_left != 0) note($sformatf("%0d beats from before the reset never taken", stale_left));
+
+    $display("MENDCASE reset_release %0d rise +%0d ps after edge, low %0d edges, %s, %s, latency %0d: dr_rready 1 from edge %0d; %0d beats due from before the reset, first beat taken %s%s; %s%s: %s",
+             number, c.rise_ps, c.low, situation, start, c.latency, dr_up_edge == 0 ? 0 : dr_up_edge - rise_base, stale,
+             since_rise(first_beat_edge), first_beat_edge == 0 ? "" : first_beat_stale ? " (from before the reset)" : " (replay)",
+             c.replay && c.cut == 0 ? $sformatf("replay of %0d records to %08h stop %0d; ", reference.count, reference.next, reference.stop) : "",
+             result, errors.size() == 0 ? "pass" : "fail");
+    if (errors.size() != 0) begin
+      release_failed++;
+      if (!dr_at_release_edge) release_dr_low++;
+      if (release_first_failure == "") begin
+        release_first_failure = $sformatf("case %0d %s", number, errors[0]);
+        for (int i = 1; i < errors.size(); i++) release_first_failure = {release_first_failure, "; ", errors[i]};
+      end
+    end
+  endtask
+
+  task automatic test_reset_release();
+    release_case_t cases [$];
+    string         line;
+    cases = '{
+      '{traffic: 30, fall_ps: 10,   low: 8,  rise_ps: 10,   replay: 1, first: 0,             latency: 8,   cut: 0},
+      '{traffic: 0,  fall_ps: 280,  low: 9,  rise_ps: 280,  replay: 1, first: 0,             latency: 60,  cut: 5},
+      '{traffic: 0,  fall_ps: 555,  low: 10, rise_ps: 555,  replay: 1, first: 0,             latency: 200, cut: 0},
+      '{traffic: 6,  fall_ps: 1101, low: 8,  rise_ps: 560,  replay: 0, first: 32'h0000_7FFF, latency: 8,   cut: 0},
+      '{traffic: 40, fall_ps: 830,  low: 12, rise_ps: 830,  replay: 1, first: 0,             latency: 3,   cut: 0},
+      '{traffic: 0,  fall_ps: 150,  low: 8,  rise_ps: 1101, replay: 1, first: 0,             latency: 120, cut: 30},
+      '{traffic: 0,  fall_ps: 700,  low: 9,  rise_ps: 20,   replay: 1, first: 0,             latency: 16,  cut: 0},
+      '{traffic: 12, fall_ps: 1000, low: 8,  rise_ps: 1000, replay: 1, first: 0,             latency: 1,   cut: 0},
+      '{traffic: 0,  fall_ps: 420,  low: 11, rise_ps: 150,  replay: 0, first: 32'hFFFF_FFFB, latency: 8,   cut: 0},
+      '{traffic: 9,  fall_ps: 555,  low: 8,  rise_ps: 700,  replay: 1, first: 0,             latency: 40,  cut: 0}
+    };
+    power_on();
+    dram_on = 1;
+    empty_start(32'hFFFF_FFF0);
+    foreach (cases[i]) release_case(i + 1, cases[i]);
+
+    line = $sformatf("dr_rready 1 from edge %0d, hw_ready %0d to %0d and lk_ready %0d to %0d edges after the start's last DRAM write, %0d replays of %0d to %0d records",
+                     worst_dr_up, open_least[0], open_most[0], open_least[1], open_most[1], replays, records_least, records_most);
+    if (release_failed == 0 && cases.size() > 0)
+      $display("MENDTEST reset_release PASS cases %0d checked %0d edges %0d: %s", cases.size(), cases.size(), release_edges, line);
     else begin
-      string counts;
-      counts = "";
-      for (int s = 0; s < READY_SIGNALS; s++)
-        counts = {counts, $sformatf("%s%s 1 in %0d", s == 0 ? "" : ", ", ready_names[s], closed_edge_open[s])};
-      $display("MENDTEST reset_ready FAIL cases %0d checked %0d failed %0d: edge %0d: %s; %s; first %s", cases.size(),
-               cases.size(), reset_failed, CLOSED_EDGE, counts, line, reset_first_failure);
-      $error("reset_ready failed");
+      $display("MENDTEST reset_release FAIL cases %0d checked %0d failed %0d: edge %0d: dr_rready 0 in %0d; %s; first %s",
+               cases.size(), cases.size(), release_failed, RELEASE_EDGE, release_dr_low, line, release_first_failure);
+      $error("reset_release failed");
     end
   endtask
 
@@ -868,6 +1364,8 @@ module mend_tb;
     case (test_name)
       "pfail_last_write": test_pfail_last_write();
       "reset_ready": test_reset_ready();
+      "test_mode_reset": test_test_mode_reset();
+      "reset_release": test_reset_release();
       default: begin
         $display("MENDTEST %s FAIL no such test", test_name);
         $error("no such test");
