@@ -122,10 +122,21 @@ proved against its mended RTL like any ECO.
 
 The reset term's net runs from its driver to the three new cells across
 the band. On the first mended 900 MHz base it reached 0.364 ns of slew at
-two of them against the 0.32 ns limit at sign-off, although the flow's
-extraction read 128 ps there. The ECO's repair held every net that no new
-cell drives, so it could not buffer that net. With ``ECO_REPAIR_LOADS``
-it may, and it put one buffer in front of the new loads.
+two of them against the 0.32 ns limit at sign-off. The ECO's repair held
+every net that no new cell drives, so it could not buffer that net. With
+``ECO_REPAIR_LOADS`` it may, and it put one buffer in front of the new
+loads. The ECO stages of that base, run again without the setting in a
+scratch folder, show that the flow saw the miss too. The placement's
+repair warned that the slew limit was still not met at the net's driver,
+and the final summary reads::
+
+    Pin                                    Limit    Slew   Slack
+    eco_cell_2/B                          320.00  366.95  -46.95 (VIOLATED)
+    eco_cell_1/B                          320.00  366.92  -46.92 (VIOLATED)
+    eco_cell_3/B                          320.00  365.02  -45.02 (VIOLATED)
+
+The flow's final report thus agrees with sign-off within 3 ps, and the
+128 ps read earlier on that net was not taken at these pins.
 
 ======================  ==========  ===========  =======  =====  =============
 Level                   Plan        Cells added  Removed  Moved  Nets rerouted
