@@ -38,7 +38,7 @@ mend_plan_poison := $(mend_dir_base)/flow/patch.tcl
 mend_make = $(MAKE) --no-print-directory ECO_REVISION=mend ECO_PREFIX=$(mend_prefix_$(1)) ECO_REPAIR_LOADS=1 POISON_DIR=$(mend_dir_$(1)) \
 	ECO_BASE_DIR=$(mend_from_$(1)) ECO_PLAN_FROM=$(mend_plan_$(1)) POISON_PATCHES="$(mend_sources_$(1)) $(MEND_PATCH)"
 
-.PHONY: mend mend-views check-own-mend-base check-own-mend-poison mend-replay-bad
+.PHONY: mend mend-views mend-picture check-own-mend-base check-own-mend-poison mend-replay-bad
 
 mend:
 	$(MAKE) --no-print-directory finish eco
@@ -48,6 +48,13 @@ mend:
 mend-views: mend
 	$(call mend_make,base) level-views FLOW_DIR=$(mend_dir_base)/flow
 	$(call mend_make,poison) level-views FLOW_DIR=$(mend_dir_poison)/flow
+
+# the routed layout of the mended base, drawn like the base's own picture; it reads the mended
+# database as built, so make mend comes first
+mend-picture:
+	@test -s $(mend_dir_base)/flow/final.def || { echo "mend-picture: no $(mend_dir_base)/flow/final.def, run make mend"; exit 1; }
+	DEF=$(mend_dir_base)/flow/final.def IMAGE=$(abspath $(mend_dir_base)/flow/layout.png) $(OPENROAD_CMD) flow/picture.tcl \
+		> $(mend_dir_base)/flow/picture.log 2>&1 || { tail -20 $(mend_dir_base)/flow/picture.log; exit 1; }
 
 # scan, four states, layout targets, supply wiring against the layout before the mend, and
 # equivalence with the mended rtl
