@@ -175,20 +175,20 @@ wpq_a1,bench_stride_lookup_interval,2.013
 wpq_a1,bench_stride_mean_probes,1.02
 wpq_a1,bench_sustained_from_ns,3741
 wpq_a1,bench_sustained_to_ns,17073
-wpq_a1,cell_area_um2,10220.1
+wpq_a1,cell_area_um2,10220.4
 wpq_a1,core_area_um2,71569.1
 wpq_a1,die_area_um2,72734.4
 wpq_a1,eco_cells,0
-wpq_a1,excepted_endpoints,616
+wpq_a1,excepted_endpoints,622
 wpq_a1,exceptions,10
 wpq_a1,hold_slack_ns,0.009337
 wpq_a1,max_delays_ns,1.111
 wpq_a1,period_ns,1.111
-wpq_a1,power_mw,141.078
-wpq_a1,setup_slack_ns,0.096664
-wpq_a1,synth_cells,49907
+wpq_a1,power_mw,141.079
+wpq_a1,setup_slack_ns,0.096911
+wpq_a1,synth_cells,49799
 wpq_a1,timed_endpoints,65484
-wpq_a1,wire_length_um,1.14432e+06
+wpq_a1,wire_length_um,1.14462e+06
 wpq_b0,bench_ack_wait_full,5
 wpq_b0,bench_ack_wait_half,23
 wpq_b0,bench_ack_wait_max,7
