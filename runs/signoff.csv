@@ -416,20 +416,20 @@ wpq_poison_a1,bench_stride_lookup_interval,2.01
 wpq_poison_a1,bench_stride_mean_probes,1.02
 wpq_poison_a1,bench_sustained_from_ns,3741
 wpq_poison_a1,bench_sustained_to_ns,17073
-wpq_poison_a1,cell_area_um2,10223.6
+wpq_poison_a1,cell_area_um2,10223.9
 wpq_poison_a1,core_area_um2,71569.1
 wpq_poison_a1,die_area_um2,72734.4
 wpq_poison_a1,eco_cells,0
-wpq_poison_a1,excepted_endpoints,616
+wpq_poison_a1,excepted_endpoints,622
 wpq_poison_a1,exceptions,10
 wpq_poison_a1,hold_slack_ns,0.00935
 wpq_poison_a1,max_delays_ns,1.111
 wpq_poison_a1,period_ns,1.111
-wpq_poison_a1,power_mw,141.014
-wpq_poison_a1,setup_slack_ns,0.065771
-wpq_poison_a1,synth_cells,50081
+wpq_poison_a1,power_mw,141.016
+wpq_poison_a1,setup_slack_ns,0.036938
+wpq_poison_a1,synth_cells,49929
 wpq_poison_a1,timed_endpoints,65510
-wpq_poison_a1,wire_length_um,1.14543e+06
+wpq_poison_a1,wire_length_um,1.14573e+06
 wpq_poison_b0,bench_ack_wait_full,5
 wpq_poison_b0,bench_ack_wait_half,23
 wpq_poison_b0,bench_ack_wait_max,7
