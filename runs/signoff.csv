@@ -78,19 +78,19 @@ wpq_1ghz,bench_stride_lookup_interval,2.014
 wpq_1ghz,bench_stride_mean_probes,1.02
 wpq_1ghz,bench_sustained_from_ns,3429
 wpq_1ghz,bench_sustained_to_ns,15429
-wpq_1ghz,cell_area_um2,10571.9
+wpq_1ghz,cell_area_um2,10572.2
 wpq_1ghz,core_area_um2,71569.1
 wpq_1ghz,die_area_um2,72734.4
-wpq_1ghz,excepted_endpoints,616
+wpq_1ghz,excepted_endpoints,622
 wpq_1ghz,exceptions,10
 wpq_1ghz,hold_slack_ns,0.009567
 wpq_1ghz,max_delays_ns,1
 wpq_1ghz,period_ns,1
-wpq_1ghz,power_mw,150.699
-wpq_1ghz,setup_slack_ns,0.017089
-wpq_1ghz,synth_cells,51253
+wpq_1ghz,power_mw,150.701
+wpq_1ghz,setup_slack_ns,0.015097
+wpq_1ghz,synth_cells,51158
 wpq_1ghz,timed_endpoints,65484
-wpq_1ghz,wire_length_um,1.16735e+06
+wpq_1ghz,wire_length_um,1.16767e+06
 wpq_1ghz_poison,bench_ack_wait_max,7
 wpq_1ghz_poison,bench_append_interval,2.441
 wpq_1ghz_poison,bench_busy_bank_append_interval,3.031
