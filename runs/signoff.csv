@@ -124,20 +124,20 @@ wpq_1ghz_poison,bench_stride_lookup_interval,2.015
 wpq_1ghz_poison,bench_stride_mean_probes,1.03
 wpq_1ghz_poison,bench_sustained_from_ns,3429
 wpq_1ghz_poison,bench_sustained_to_ns,15429
-wpq_1ghz_poison,cell_area_um2,10575.2
+wpq_1ghz_poison,cell_area_um2,10575.5
 wpq_1ghz_poison,core_area_um2,71569.1
 wpq_1ghz_poison,die_area_um2,72734.4
-wpq_1ghz_poison,eco_cells,18
-wpq_1ghz_poison,excepted_endpoints,616
+wpq_1ghz_poison,eco_cells,23
+wpq_1ghz_poison,excepted_endpoints,622
 wpq_1ghz_poison,exceptions,10
-wpq_1ghz_poison,hold_slack_ns,0.001434
+wpq_1ghz_poison,hold_slack_ns,0.001486
 wpq_1ghz_poison,max_delays_ns,1
 wpq_1ghz_poison,period_ns,1
-wpq_1ghz_poison,power_mw,150.482
-wpq_1ghz_poison,setup_slack_ns,0.018343
-wpq_1ghz_poison,synth_cells,51089
+wpq_1ghz_poison,power_mw,150.485
+wpq_1ghz_poison,setup_slack_ns,0.016448
+wpq_1ghz_poison,synth_cells,51400
 wpq_1ghz_poison,timed_endpoints,65510
-wpq_1ghz_poison,wire_length_um,1.16879e+06
+wpq_1ghz_poison,wire_length_um,1.16911e+06
 wpq_a1,bench_ack_wait_full,5
 wpq_a1,bench_ack_wait_half,23
 wpq_a1,bench_ack_wait_max,7
