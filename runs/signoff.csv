@@ -272,19 +272,19 @@ wpq_compact,bench_stride_lookup_interval,2.013
 wpq_compact,bench_stride_mean_probes,1.02
 wpq_compact,bench_sustained_from_ns,3741
 wpq_compact,bench_sustained_to_ns,17073
-wpq_compact,cell_area_um2,10162.1
+wpq_compact,cell_area_um2,10162.4
 wpq_compact,core_area_um2,20225.4
 wpq_compact,die_area_um2,59348.8
-wpq_compact,excepted_endpoints,616
+wpq_compact,excepted_endpoints,622
 wpq_compact,exceptions,10
 wpq_compact,hold_slack_ns,0.010641
 wpq_compact,max_delays_ns,1.111
 wpq_compact,period_ns,1.111
-wpq_compact,power_mw,140.571
-wpq_compact,setup_slack_ns,0.102587
-wpq_compact,synth_cells,49955
+wpq_compact,power_mw,140.573
+wpq_compact,setup_slack_ns,0.102411
+wpq_compact,synth_cells,49797
 wpq_compact,timed_endpoints,65484
-wpq_compact,wire_length_um,1.01784e+06
+wpq_compact,wire_length_um,1.01808e+06
 wpq_compact_poison,bench_ack_wait_max,7
 wpq_compact_poison,bench_append_interval,2.429
 wpq_compact_poison,bench_busy_bank_append_interval,2.959
