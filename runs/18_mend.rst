@@ -223,3 +223,39 @@ routing and static drop checks. ``wpq_a1``, ``wpq_poison_a1``, both
 1 GHz levels and both compact levels were not
 signed off in this round, and stand on their own checks and the ECO's
 proofs until they are.
+
+Rebuild in a clean clone
+------------------------
+
+A clean clone of ``41db0fd`` beside the locked limits, with a build
+folder that started empty, ran ``make views`` and ``make mend-sources``
+(114 minutes at 4 threads, beside the sign-off runs). It built every
+level from synthesis, the earlier ECOs and A1's metal change, and the
+mend of all ten levels. Every database, DEF and netlist of the ten
+mended levels is byte-identical to the development build's that was
+signed off, and so are the eight routed databases of releases 1.0 to 1.4
+from which the mend starts (the checksums of ``runs/15_release.rst`` and
+``runs/17_release.rst``):
+
+======================  ======================  ======================  ======================
+Level                   ``6_final.odb``         ``final.def``           ``final.v``
+======================  ======================  ======================  ======================
+``wpq``                 ``c55c78a3bca69c4f``    ``c7bcf5065813518e``    ``a6379d24dff8dc4a``
+``wpq_poison``          ``990a9bb82b0cfee1``    ``6d7231f769a1c44f``    ``9100423e3255d304``
+``wpq_1ghz``            ``f892a22b16616889``    ``a19e231e6a679f77``    ``9effe70270c70650``
+``wpq_1ghz_poison``     ``95a3be6d502feaae``    ``960e5cac5ffa93fe``    ``3730bbbd3b9d822a``
+``wpq_compact``         ``5ad92f909e727677``    ``525ca44fe1380da7``    ``83ad1b53005715c8``
+``wpq_compact_poison``  ``e1384ac7ef3f24eb``    ``849c2865f17c3bf1``    ``29b41eff07cfa300``
+``wpq_a1``              ``f40874323147bb25``    ``cc5d8d589e5b4bc7``    ``909cb22c6f845e32``
+``wpq_poison_a1``       ``ea566b12b1e55540``    ``3676e5d509d29f8e``    ``455499b2f8d636c2``
+``wpq_b0``              ``da25f1606b128d00``    ``e5ae13e011c13b6c``    ``00defe47214441d3``
+``wpq_poison_b0``       ``2c36ab594cfad727``    ``8b41f69ce43af7f9``    ``05d44558ae93b9d2``
+======================  ======================  ======================  ======================
+
+The checksums are the first 16 hex digits of SHA-256. The GDS files
+differ only in the dates that the writer puts on the library and on each
+structure: ``scripts/gds_same.py``, which compares two files record by
+record with those two records read by their header alone, found all ten
+pairs the same (219 to 282 dated records in 13.5 to 17.3 million), and
+reports ``DIFFERENT`` for the A0 and the mended A0 GDS and a read error
+for a truncated file.
