@@ -318,20 +318,20 @@ wpq_compact_poison,bench_stride_lookup_interval,2.01
 wpq_compact_poison,bench_stride_mean_probes,1.02
 wpq_compact_poison,bench_sustained_from_ns,3741
 wpq_compact_poison,bench_sustained_to_ns,17073
-wpq_compact_poison,cell_area_um2,10165.5
+wpq_compact_poison,cell_area_um2,10165.7
 wpq_compact_poison,core_area_um2,20225.4
 wpq_compact_poison,die_area_um2,59348.8
-wpq_compact_poison,eco_cells,19
-wpq_compact_poison,excepted_endpoints,616
+wpq_compact_poison,eco_cells,23
+wpq_compact_poison,excepted_endpoints,622
 wpq_compact_poison,exceptions,10
-wpq_compact_poison,hold_slack_ns,0.009562
+wpq_compact_poison,hold_slack_ns,0.009575
 wpq_compact_poison,max_delays_ns,1.111
 wpq_compact_poison,period_ns,1.111
-wpq_compact_poison,power_mw,140.502
+wpq_compact_poison,power_mw,140.505
 wpq_compact_poison,setup_slack_ns,0.081571
-wpq_compact_poison,synth_cells,49809
+wpq_compact_poison,synth_cells,49878
 wpq_compact_poison,timed_endpoints,65510
-wpq_compact_poison,wire_length_um,1.01898e+06
+wpq_compact_poison,wire_length_um,1.01922e+06
 wpq_poison,bench_ack_wait_max,7
 wpq_poison,bench_append_interval,2.429
 wpq_poison,bench_busy_bank_append_interval,2.959
