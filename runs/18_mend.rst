@@ -175,19 +175,26 @@ Sign-off
 --------
 
 Whole sign-off runs with ``--record`` on the development build, one at a
-time, with the configurations of ``3f16f4b`` apart from the pending rows
-named below:
+time. The first four ran with the configurations of ``3f16f4b`` apart
+from the pending rows named below, the others with those of ``1edc12e``
+and later, whose build inputs are the same:
 
-=================  ========================  ========  =======  ========  =======  ========
-Level              Verdict                   Setup SS  Hold FF  Power     IR drop  Run time
-=================  ========================  ========  =======  ========  =======  ========
-``wpq``            PASS, 28 passed           +97.5 ps  +9.3 ps  141.1 mW  1.04%    62 min
-``wpq_poison_b0``  FAIL, 26 passed; power,   +69.3 ps  +5.1 ps  103.5 mW  0.79%    70 min
-                   ir and goals failed only
-                   on their pending rows
-``wpq_b0``         PASS, 29 passed           +69.9 ps  +5.1 ps  103.6 mW  0.79%    51 min
-``wpq_poison``     PASS, 29 passed           +37.0 ps  +9.3 ps  141.0 mW  1.04%    44 min
-=================  ========================  ========  =======  ========  =======  ========
+========================  ========================  =========  ========  ========  =======  ========
+Level                     Verdict                   Setup SS   Hold FF   Power     IR drop  Run time
+========================  ========================  =========  ========  ========  =======  ========
+``wpq``                   PASS, 28 passed           +97.5 ps   +9.3 ps   141.1 mW  1.04%    62 min
+``wpq_poison_b0``         FAIL, 26 passed; power,   +69.3 ps   +5.1 ps   103.5 mW  0.79%    70 min
+                          ir and goals failed only
+                          on their pending rows
+``wpq_b0``                PASS, 29 passed           +69.9 ps   +5.1 ps   103.6 mW  0.79%    51 min
+``wpq_poison``            PASS, 29 passed           +37.0 ps   +9.3 ps   141.0 mW  1.04%    44 min
+``wpq_a1``                PASS, 29 passed           +96.9 ps   +9.3 ps   141.1 mW  1.04%    45 min
+``wpq_poison_a1``         PASS, 29 passed           +36.9 ps   +9.4 ps   141.0 mW  1.04%    47 min
+``wpq_1ghz``              PASS, 29 passed           +15.1 ps   +9.6 ps   150.7 mW  1.12%    59 min
+``wpq_1ghz_poison``       PASS, 29 passed           +16.4 ps   +1.5 ps   150.5 mW  1.12%    51 min
+``wpq_compact``           PASS, 29 passed           +102.4 ps  +10.6 ps  140.6 mW  1.31%    36 min
+``wpq_compact_poison``    PASS, 29 passed           +81.6 ps   +9.6 ps   140.5 mW  1.31%    41 min
+========================  ========================  =========  ========  ========  =======  ========
 
 Before the mend the same levels gave setup +97.9, +70.1, +71.8 and
 +65.8 ps and hold +9.3, +5.1, +5.1 and +9.3 ps (``runs/07_release.rst``,
@@ -210,6 +217,25 @@ loop-paths``). ``frozen`` of ``wpq_poison_b0`` counts 78 cells added (the
 poison ECO's 70 and the mend's 8) and 3 removed, and keeps ports, pins,
 pin order, outline, clock tree and M8 and M9.
 
+The A1 levels, the 1 GHz grade and the compact derivative gave before the
+mend setup +96.7, +65.8, +17.1, +18.3, +102.6 and +81.6 ps and hold
++9.3, +9.4, +9.6, +1.4, +10.6 and +9.6 ps (``runs/10_release.rst``,
+``runs/13_release.rst``, ``runs/15_release.rst``). ``wpq_poison_a1``
+keeps the mended A0 revision's path into ``u_lk_if.lk_ready`` (+36.9 ps),
+since its metal change leaves that cone alone. The worst setup paths of
+both 1 GHz levels run from ``dr_ready`` and ``dw_ready`` into the
+replay engine and the DRAM arbiter's clock gates and pass no new cell,
+and they lost 2.0 and 1.9 ps. ``frozen`` counts the A1 levels against
+the mended A0 levels (nothing added, removed, resized or moved, 13 nets
+rerouted), and the poison revisions of the 1 GHz grade and the compact
+derivative against their bases (23 cells added, the poison ECO's 18 or
+19 and the mend's 5 or 4, 3 removed, none moved). The walk loop of the
+1 GHz base keeps +116.2 ps from a macro and +126.1 ps from the probe
+pointer, and its revision +99.2 and +98.5 ps, and the compact levels
++158.7 and +153.7 ps and +124.6 and +114.2 ps (``make loop-paths``). The
+compact base's macro clock pins keep their slew of 28.2 ps and their
+arrival of 303.3 to 324.1 ps (``make macro-clocks``).
+
 The run of ``wpq_poison_b0`` began with the four rows of the release 1.4
 in ``signoff/pending`` (power, static drop and power goal under the old
 locked workload, and the two undecided registers of ``equiv``). The lock
@@ -218,11 +244,8 @@ four: it failed only because nothing failed under those rows, which were
 then removed. ``equiv`` now decides every register of the mended
 revision. A whole run without the rows is still to be made.
 
-A run took 50 to 70 minutes, most of its end in the single-threaded
-routing and static drop checks. ``wpq_a1``, ``wpq_poison_a1``, both
-1 GHz levels and both compact levels were not
-signed off in this round, and stand on their own checks and the ECO's
-proofs until they are.
+A run took 36 to 70 minutes, most of its end in the single-threaded
+routing and static drop checks.
 
 Rebuild in a clean clone
 ------------------------
