@@ -194,6 +194,7 @@ Level                     Verdict                   Setup SS   Hold FF   Power  
 ``wpq_1ghz_poison``       PASS, 29 passed           +16.4 ps   +1.5 ps   150.5 mW  1.12%    51 min
 ``wpq_compact``           PASS, 29 passed           +102.4 ps  +10.6 ps  140.6 mW  1.31%    36 min
 ``wpq_compact_poison``    PASS, 29 passed           +81.6 ps   +9.6 ps   140.5 mW  1.31%    41 min
+``wpq_poison_b0``, again  PASS, 29 passed           +69.3 ps   +5.1 ps   103.5 mW  0.79%    46 min
 ========================  ========================  =========  ========  ========  =======  ========
 
 Before the mend the same levels gave setup +97.9, +70.1, +71.8 and
@@ -242,7 +243,8 @@ locked workload, and the two undecided registers of ``equiv``). The lock
 now takes the power on ``test=workload,poison``, and the run met all
 four: it failed only because nothing failed under those rows, which were
 then removed. ``equiv`` now decides every register of the mended
-revision. A whole run without the rows is still to be made.
+revision. Run again without the rows, the level passed with the same
+figures to the last digit of its record.
 
 A run took 36 to 70 minutes, most of its end in the single-threaded
 routing and static drop checks.

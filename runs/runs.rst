@@ -258,16 +258,18 @@ edges above the real track capacity.
        each base with terms from the routed netlist, taken over on each
        poison revision, the reset term's net buffered by the repair; A1's
        metal change again on the mended A0 databases; whole sign-off runs
-       with ``--record`` of the four levels that ``runs/18_mend.rst``
-       lists
+       with ``--record`` of all ten levels (``runs/18_mend.rst``); a clean
+       clone rebuilt every database byte for byte
      - routed
-     - +97.5, +37.0, +69.9 and +69.3 at sign-off (``wpq``,
-       ``wpq_poison``, ``wpq_b0``, ``wpq_poison_b0``)
+     - +97.5, +37.0, +15.1, +16.4, +102.4, +81.6, +96.9, +36.9, +69.9 and
+       +69.3 at sign-off (``wpq``, ``wpq_poison``, both 1 GHz, both
+       compact, both A1 and both B0 levels)
      - 0
-     - +9.3, +9.3, +5.1 and +5.1 at sign-off
+     - +9.3, +9.3, +9.6, +1.5, +10.6, +9.6, +9.3, +9.4, +5.1 and +5.1 at
+       sign-off
      - not counted
      - 0
-     - 39,180 to 39,386
+     - 39,022 to 39,535
 
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
