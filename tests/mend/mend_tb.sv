@@ -201,6 +201,14 @@ module mend_tb;
     bit [63:0]  be;
   } checkpoint_t;
 
+  typedef struct {
+    longint     taken;
+    bit [33:0]  addr;
+    longint     answered;
+    bit [63:0]  covered;
+    bit [511:0] data;
+  } lookup_t;
+
   offer_t      hw_queue [$];
   offer_t      lk_queue [$];
   bit          hw_stream = 0;
@@ -264,7 +272,7 @@ module mend_tb;
   longint    rise_base = 0;
   bit [31:0] post_seq = 0;
   write_t    post_writes [$];
-  offer_t    post_lookups [$];
+  lookup_t   post_lookups [$];
   int        acks_seen = 0;
   int        answers_seen = 0;
   longint    hw_open_edge = 0;
@@ -281,6 +289,31 @@ module mend_tb;
   longint    request_edges [$];
   bit [33:0] request_addrs [$];
   int        stale_at_request = 0;
+
+  // A lookup ahead of its write is followed by the write at the next edge and, while DRAM holds
+  // back the home write, by a second lookup, which must find the entry still live. A queued lookup
+  // waits behind five others whose responses are held until the write's data beat is accepted
+  // (three hold the response credits and two wait for a walk), so it walks with the write appended.
+  localparam int FIRST_AT_ONCE = 1;
+  localparam int FIRST_QUEUED  = 2;
+  localparam int QUEUED_AHEAD  = 5;
+
+  localparam int AHEAD_LOOKUP = 1;
+  localparam int AHEAD_APPEND = 2;
+  localparam int AHEAD_WRITE  = 3;
+  localparam int AHEAD_HELD   = 4;
+  localparam int AHEAD_HOME   = 5;
+  localparam int AHEAD_DONE   = 6;
+
+  int         ahead_stage = 0;
+  bit [33:0]  ahead_line = 0;
+  bit [511:0] ahead_data = 0;
+  int         ahead_index = -1;
+  int         behind_index = -1;
+  bit         response_hold = 0;
+  longint     append_edge = 0;
+  bit         home_hold = 0;
+  longint     home_offer_edge = 0;
 
   // power-fail window
   bit     pf_watch = 0;
@@ -494,11 +527,40 @@ module mend_tb;
     if (hw_now)
       post_writes.push_back('{taken: e, seq: post_seq + post_writes.size(), addr: hw_addr, data: hw_data, mask: hw_mask,
                               poison: hw_poison, data_edge: 0, header_edge: 0, home_edge: 0, ack_edge: 0});
-    if (lk_now) post_lookups.push_back('{offer_edge: e, addr: lk_addr, data: '0, mask: '0, poison: 0});
+    if (lk_now) post_lookups.push_back('{taken: e, addr: lk_addr, answered: 0, covered: '0, data: '0});
     if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
       if (rsp_kind === 1'b1) on_answer(e);
       else on_post_ack(e);
     end
+
+    case (ahead_stage)
+      AHEAD_LOOKUP: if (lk_now && lk_addr == ahead_line) begin
+        ahead_index = post_lookups.size() - 1;
+        hw_queue.push_back('{offer_edge: e + 1, addr: ahead_line, data: ahead_data, mask: '1, poison: 1'b0});
+        home_hold = 1;
+        ahead_stage = AHEAD_APPEND;
+      end
+      AHEAD_APPEND: if (dw_valid === 1'b1 && dw_ready === 1'b1 && dw_addr - RING_LINE < 34'd4096
+                        && dw_data === ahead_data) begin
+        append_edge = e;
+        response_hold = 0;
+        ahead_stage = AHEAD_WRITE;
+      end
+      AHEAD_WRITE: if (dw_valid === 1'b1 && dw_addr === ahead_line) begin
+        home_offer_edge = e;
+        lk_queue.push_back('{offer_edge: e + 1, addr: ahead_line, data: '0, mask: '0, poison: 1'b0});
+        ahead_stage = AHEAD_HELD;
+      end
+      AHEAD_HELD: begin
+        if (lk_now && lk_addr == ahead_line) behind_index = post_lookups.size() - 1;
+        if (behind_index >= 0 && post_lookups[behind_index].answered != 0) begin
+          home_hold = 0;
+          ahead_stage = AHEAD_HOME;
+        end
+      end
+      AHEAD_HOME: if (dram_line(ahead_line) === ahead_data) ahead_stage = AHEAD_DONE;
+      default: ;
+    endcase
 
     if (hw_ready === 1'b1 && hw_open_edge == 0) hw_open_edge = e;
     if (lk_ready === 1'b1 && lk_open_edge == 0) lk_open_edge = e;
@@ -543,7 +605,7 @@ module mend_tb;
   // A write accepted after the lookup may already be home when the response leaves, so DRAM is
   // compared only for a write that the lookup must observe.
   function automatic void on_answer(longint e);
-    offer_t     l;
+    lookup_t    l;
     int         w;
     bit [511:0] home;
     bit [7:0]   want;
@@ -551,10 +613,13 @@ module mend_tb;
       note($sformatf("lookup response at +%0d with no lookup waiting", e - rise_base));
       return;
     end
+    post_lookups[answers_seen].answered = e;
+    post_lookups[answers_seen].covered = rsp_cover;
+    post_lookups[answers_seen].data = rsp_data;
     l = post_lookups[answers_seen];
     answers_seen++;
     w = -1;
-    foreach (post_writes[i]) if (post_writes[i].addr == l.addr && post_writes[i].taken <= l.offer_edge) w = i;
+    foreach (post_writes[i]) if (post_writes[i].addr == l.addr && post_writes[i].taken <= l.taken) w = i;
     if (rsp_poison !== 1'b0) note($sformatf("lookup of %09h answered at +%0d with rsp_poison 1", l.addr, e - rise_base));
     home = dram_line(l.addr);
     for (int b = 0; b < 64; b++) begin
@@ -562,7 +627,7 @@ module mend_tb;
       if (rsp_cover[b] === 1'b1 ? w < 0 || rsp_data[8*b +: 8] !== want
                                 : rsp_data[8*b +: 8] !== 8'd0 || w >= 0 && home[8*b +: 8] !== want) begin
         note($sformatf("lookup of %09h at +%0d answered at +%0d with byte %0d wrong (cover %0d, %s)", l.addr,
-                       l.offer_edge - rise_base, e - rise_base, b, rsp_cover[b],
+                       l.taken - rise_base, e - rise_base, b, rsp_cover[b],
                        w < 0 ? "no write before it" : $sformatf("write %08h before it", post_writes[w].seq)));
         break;
       end
@@ -611,6 +676,9 @@ module mend_tb;
     end else begin
       dr_rvalid = dr_hold;
     end
+
+    rsp_ready = !response_hold;
+    dw_ready = !(home_hold && dw_valid === 1'b1 && dw_addr === ahead_line);
   end
 
   function automatic void queue_write(longint offer_edge);
@@ -1089,7 +1157,21 @@ module mend_tb;
     bit [31:0] first;
     int        latency;
     int        cut;
+    int        damage;
+    int        good;
+    int        lookup_first;
   } release_case_t;
+
+  // damage to the ring ahead of a replay, after the given number of good records
+  localparam int DAMAGE_NONE = 0;
+  localparam int DAMAGE_LAP  = 1;
+  localparam int DAMAGE_SEQ  = 2;
+  localparam int DAMAGE_DATA = 3;
+  localparam int DAMAGE_MASK = 4;
+
+  string damage_names [5] = '{"", "a header of the previous lap", "a header naming the next sequence number",
+                              "a torn data beat", "a header with a mask bit flipped"};
+  int    damage_stops [5] = '{0, 2, 2, 3, 3};
 
   typedef struct {
     bit        found;
@@ -1109,6 +1191,8 @@ module mend_tb;
   int     records_least = -1;
   int     records_most = -1;
   longint release_edges = 0;
+  bit     stops_seen [4] = '{0, 0, 0, 0};
+  int     lookups_ahead = 0;
 
   // replay as the mirror ring in DRAM gives it
   function automatic replay_t replay_reference();
@@ -1143,6 +1227,32 @@ module mend_tb;
     return r;
   endfunction
 
+  // A header of the previous lap carries a good CRC of its own, so only the sequence check fails.
+  // The next-number header keeps its old CRC and fails both, where the sequence number is reported.
+  function automatic void damage_record(bit [31:0] seq, int damage);
+    bit [33:0]  header_addr;
+    bit [33:0]  data_addr;
+    bit [511:0] beat;
+    bit [255:0] half;
+    header_addr = RING_LINE + 34'd4096 + seq[11:1];
+    data_addr = RING_LINE + seq[11:0];
+    beat = dram_line(header_addr);
+    half = seq[0] ? beat[511:256] : beat[255:0];
+    case (damage)
+      DAMAGE_LAP: begin
+        half[31:0] = seq - 32'd4096;
+        half[63:32] = record_crc(dram_line(data_addr), half[127:64], half[31:0], half[162], half[161:128]);
+      end
+      DAMAGE_SEQ: half[31:0] = seq + 32'd1;
+      DAMAGE_DATA: dram[data_addr] = dram_line(data_addr) ^ {1'b1, 300'd0};
+      DAMAGE_MASK: half[64] = ~half[64];
+      default: ;
+    endcase
+    if (seq[0]) beat[511:256] = half;
+    else beat[255:0] = half;
+    dram[header_addr] = beat;
+  endfunction
+
   function automatic string since_rise(longint e);
     return e == 0 ? "none" : $sformatf("+%0d", e - rise_base);
   endfunction
@@ -1152,6 +1262,7 @@ module mend_tb;
     bit [31:0] count;
     bit [31:0] stop;
     bit [33:0] line;
+    bit [31:0] damaged;
     replay_t   reference;
     string     situation;
     string     start;
@@ -1159,6 +1270,7 @@ module mend_tb;
     int        stale;
     int        polls;
     longint    open_edges [2];
+    int        written;
 
     errors.delete();
 
@@ -1182,7 +1294,11 @@ module mend_tb;
     tracking = 0;
     if (c.cut == 0) begin
       line = host_line();
-      hw_queue.push_back('{offer_edge: fall_base + c.low, addr: line, data: random_line(), mask: '1, poison: 1'b0});
+      if (c.lookup_first == 0)
+        hw_queue.push_back('{offer_edge: fall_base + c.low, addr: line, data: random_line(), mask: '1, poison: 1'b0});
+      if (c.lookup_first == FIRST_QUEUED)
+        repeat (QUEUED_AHEAD)
+          lk_queue.push_back('{offer_edge: fall_base + c.low, addr: host_line(), data: '0, mask: '0, poison: 1'b0});
       lk_queue.push_back('{offer_edge: fall_base + c.low, addr: line, data: '0, mask: '0, poison: 1'b0});
     end
 
@@ -1200,6 +1316,15 @@ module mend_tb;
     busy_edge = 0;
     first_beat_edge = 0;
     stale_at_request = 0;
+    ahead_stage = c.lookup_first != 0 && c.cut == 0 ? AHEAD_LOOKUP : 0;
+    ahead_line = line;
+    ahead_data = c.lookup_first != 0 ? random_line() : '0;
+    ahead_index = -1;
+    behind_index = -1;
+    response_hold = c.lookup_first == FIRST_QUEUED && c.cut == 0;
+    append_edge = 0;
+    home_hold = 0;
+    home_offer_edge = 0;
 
     wait_edge(fall_base + c.low + (c.rise_ps < c.fall_ps));
     hw_stream = 0;
@@ -1219,6 +1344,18 @@ module mend_tb;
       reference = replay_reference();
       if (!reference.found) note("no valid checkpoint in DRAM before the replay");
       start = "replay";
+      if (c.damage != DAMAGE_NONE) begin
+        damaged = reference.next - reference.count + c.good;
+        if (reference.count <= c.good)
+          note($sformatf("%0d records in the ring, %0d needed to damage one after %0d good", reference.count, c.good + 1,
+                         c.good));
+        damage_record(damaged, c.damage);
+        reference = replay_reference();
+        if (reference.next != damaged || reference.stop != damage_stops[c.damage])
+          note($sformatf("damaged ring ends the replay at %08h with code %0d, expected %08h and code %0d", reference.next,
+                         reference.stop, damaged, damage_stops[c.damage]));
+        start = $sformatf("replay with %s at %08h", damage_names[c.damage], damaged);
+      end
       header_target = 1024 + reference.next[0];
       checkpoint_target = 0;
     end else begin
@@ -1263,6 +1400,7 @@ module mend_tb;
           note($sformatf("REPLAY_COUNT %0d REPLAY_STOP %0d, expected %0d and %0d from DRAM", count, stop[1:0],
                          reference.count, reference.stop));
         replays++;
+        stops_seen[reference.stop] = 1;
         if (records_least < 0 || reference.count < records_least) records_least = reference.count;
         if (reference.count > records_most) records_most = reference.count;
       end
@@ -1283,10 +1421,12 @@ module mend_tb;
       // the offers held through the release
       for (int n = 0; n < 3000; n++) begin
         if (hw_queue.size() == 0 && lk_queue.size() == 0 && !hw_valid && !lk_valid && acks_seen == post_writes.size()
-            && answers_seen == post_lookups.size())
+            && answers_seen == post_lookups.size() && (c.lookup_first == 0 || ahead_stage == AHEAD_DONE))
           break;
         @(sampled);
       end
+      response_hold = 0;
+      home_hold = 0;
       if (post_writes.size() == 0 || post_lookups.size() == 0 || acks_seen != post_writes.size()
           || answers_seen != post_lookups.size())
         note($sformatf("%0d writes and %0d lookups after the release, %0d acknowledged and %0d answered", post_writes.size(),
@@ -1294,6 +1434,49 @@ module mend_tb;
       result = $sformatf("hw_ready %s, lk_ready %s, start's DRAM writes done %s, %0d writes from %08h acknowledged, %0d lookups answered",
                          since_rise(hw_open_edge), since_rise(lk_open_edge), since_rise(start_done_edge),
                          acks_seen, reference.next, answers_seen);
+
+      // lookups of the line ahead of its write and behind it
+      if (c.lookup_first != 0) begin
+        written = -1;
+        foreach (post_writes[i]) if (post_writes[i].addr == line) written = i;
+        if (ahead_index < 0 || written < 0) begin
+          note($sformatf("lookup and write of %09h %staken, %staken", line, ahead_index < 0 ? "not " : "",
+                         written < 0 ? "not " : ""));
+        end else begin
+          if (post_lookups[ahead_index].taken >= post_writes[written].taken)
+            note($sformatf("lookup of %09h taken at +%0d, not ahead of its write at +%0d", line,
+                           post_lookups[ahead_index].taken - rise_base, post_writes[written].taken - rise_base));
+          else if (post_lookups[ahead_index].answered != 0
+                   && (post_lookups[ahead_index].covered !== '0 || post_lookups[ahead_index].data !== '0))
+            note($sformatf("lookup of %09h at +%0d ahead of its write at +%0d answered with cover %016h", line,
+                           post_lookups[ahead_index].taken - rise_base, post_writes[written].taken - rise_base,
+                           post_lookups[ahead_index].covered));
+          result = {result, $sformatf("; lookup of %09h at %s%s ahead of its write at %s (data beat %s) answered %s with cover %016h",
+                                      line, since_rise(post_lookups[ahead_index].taken),
+                                      c.lookup_first == FIRST_QUEUED ? $sformatf(" behind %0d held", QUEUED_AHEAD) : "",
+                                      since_rise(post_writes[written].taken), since_rise(append_edge),
+                                      since_rise(post_lookups[ahead_index].answered), post_lookups[ahead_index].covered)};
+        end
+        if (append_edge == 0) begin
+          note($sformatf("data beat of the write of %09h never accepted", line));
+        end else if (home_offer_edge == 0) begin
+          note($sformatf("home write of %09h never offered", line));
+        end else if (behind_index < 0) begin
+          note($sformatf("no lookup of %09h taken while its home write was held from +%0d", line, home_offer_edge - rise_base));
+        end else begin
+          if (post_lookups[behind_index].answered != 0 && written >= 0
+              && (post_lookups[behind_index].covered !== '1 || post_lookups[behind_index].data !== post_writes[written].data))
+            note($sformatf("lookup of %09h at +%0d, with its home write held from +%0d, answered at +%0d with cover %016h, not from the queue",
+                           line, post_lookups[behind_index].taken - rise_base, home_offer_edge - rise_base,
+                           post_lookups[behind_index].answered - rise_base, post_lookups[behind_index].covered));
+          result = {result, $sformatf(", lookup at %s with the home write held from %s answered %s with cover %016h",
+                                      since_rise(post_lookups[behind_index].taken), since_rise(home_offer_edge),
+                                      since_rise(post_lookups[behind_index].answered), post_lookups[behind_index].covered)};
+        end
+        if (ahead_stage == AHEAD_HOME)
+          note($sformatf("DRAM does not hold the write of %09h after its home write was let go", line));
+        lookups_ahead++;
+      end
     end
     release_watch = 0;
     dr_checked = 0;
@@ -1331,25 +1514,51 @@ module mend_tb;
   task automatic test_reset_release();
     release_case_t cases [$];
     string         line;
+    string         codes;
     cases = '{
-      '{traffic: 30, fall_ps: 10,   low: 8,  rise_ps: 10,   replay: 1, first: 0,             latency: 8,   cut: 0},
-      '{traffic: 0,  fall_ps: 280,  low: 9,  rise_ps: 280,  replay: 1, first: 0,             latency: 60,  cut: 5},
-      '{traffic: 0,  fall_ps: 555,  low: 10, rise_ps: 555,  replay: 1, first: 0,             latency: 200, cut: 0},
-      '{traffic: 6,  fall_ps: 1101, low: 8,  rise_ps: 560,  replay: 0, first: 32'h0000_7FFF, latency: 8,   cut: 0},
-      '{traffic: 40, fall_ps: 830,  low: 12, rise_ps: 830,  replay: 1, first: 0,             latency: 3,   cut: 0},
-      '{traffic: 0,  fall_ps: 150,  low: 8,  rise_ps: 1101, replay: 1, first: 0,             latency: 120, cut: 30},
-      '{traffic: 0,  fall_ps: 700,  low: 9,  rise_ps: 20,   replay: 1, first: 0,             latency: 16,  cut: 0},
-      '{traffic: 12, fall_ps: 1000, low: 8,  rise_ps: 1000, replay: 1, first: 0,             latency: 1,   cut: 0},
-      '{traffic: 0,  fall_ps: 420,  low: 11, rise_ps: 150,  replay: 0, first: 32'hFFFF_FFFB, latency: 8,   cut: 0},
-      '{traffic: 9,  fall_ps: 555,  low: 8,  rise_ps: 700,  replay: 1, first: 0,             latency: 40,  cut: 0}
+      '{traffic: 30, fall_ps: 10,   low: 8,  rise_ps: 10,   replay: 1, first: 0,             latency: 8,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 280,  low: 9,  rise_ps: 280,  replay: 1, first: 0,             latency: 60,  cut: 5,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 555,  low: 10, rise_ps: 555,  replay: 1, first: 0,             latency: 200, cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 6,  fall_ps: 1101, low: 8,  rise_ps: 560,  replay: 0, first: 32'h0000_7FFF, latency: 8,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 40, fall_ps: 830,  low: 12, rise_ps: 830,  replay: 1, first: 0,             latency: 3,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 150,  low: 8,  rise_ps: 1101, replay: 1, first: 0,             latency: 120, cut: 30,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 700,  low: 9,  rise_ps: 20,   replay: 1, first: 0,             latency: 16,  cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 12, fall_ps: 1000, low: 8,  rise_ps: 1000, replay: 1, first: 0,             latency: 1,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 420,  low: 11, rise_ps: 150,  replay: 0, first: 32'hFFFF_FFFB, latency: 8,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 9,  fall_ps: 555,  low: 8,  rise_ps: 700,  replay: 1, first: 0,             latency: 40,  cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: 0},
+      '{traffic: 30, fall_ps: 300,  low: 8,  rise_ps: 450,  replay: 1, first: 0,             latency: 8,   cut: 0,
+        damage: DAMAGE_LAP,  good: 3, lookup_first: 0},
+      '{traffic: 24, fall_ps: 900,  low: 9,  rise_ps: 100,  replay: 1, first: 0,             latency: 30,  cut: 0,
+        damage: DAMAGE_SEQ,  good: 5, lookup_first: 0},
+      '{traffic: 27, fall_ps: 50,   low: 10, rise_ps: 800,  replay: 1, first: 0,             latency: 2,   cut: 0,
+        damage: DAMAGE_DATA, good: 4, lookup_first: 0},
+      '{traffic: 0,  fall_ps: 640,  low: 8,  rise_ps: 640,  replay: 1, first: 0,             latency: 90,  cut: 0,
+        damage: DAMAGE_MASK, good: 0, lookup_first: 0},
+      '{traffic: 15, fall_ps: 1050, low: 9,  rise_ps: 300,  replay: 0, first: 32'h8000_0FFE, latency: 8,   cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: FIRST_AT_ONCE},
+      '{traffic: 0,  fall_ps: 200,  low: 8,  rise_ps: 950,  replay: 1, first: 0,             latency: 24,  cut: 0,
+        damage: DAMAGE_NONE, good: 0, lookup_first: FIRST_QUEUED}
     };
     power_on();
     dram_on = 1;
     empty_start(32'hFFFF_FFF0);
     foreach (cases[i]) release_case(i + 1, cases[i]);
 
-    line = $sformatf("dr_rready 1 from edge %0d, hw_ready %0d to %0d and lk_ready %0d to %0d edges after the start's last DRAM write, %0d replays of %0d to %0d records",
-                     worst_dr_up, open_least[0], open_most[0], open_least[1], open_most[1], replays, records_least, records_most);
+    codes = "";
+    for (int k = 0; k < 4; k++) if (stops_seen[k]) codes = {codes, $sformatf(" %0d", k)};
+    line = $sformatf("dr_rready 1 from edge %0d, hw_ready %0d to %0d and lk_ready %0d to %0d edges after the start's last DRAM write, %0d replays of %0d to %0d records, stop codes%s, %0d lookups ahead of their write",
+                     worst_dr_up, open_least[0], open_most[0], open_least[1], open_most[1], replays, records_least, records_most,
+                     codes == "" ? " none" : codes, lookups_ahead);
     if (release_failed == 0 && cases.size() > 0)
       $display("MENDTEST reset_release PASS cases %0d checked %0d edges %0d: %s", cases.size(), cases.size(), release_edges, line);
     else begin
