@@ -1,29 +1,35 @@
 # directed tests of the mend (tests/mend/mend_tb.sv), run in Poppy on every mended copy of the
 # sources (mend-tests) and on the present RTL, where each must fail for its own fault (mend-tests-bad);
-# the release test passes on the present RTL, so it fails instead on a mended copy with a deliberate
-# bug (mend-tests-release-bad)
+# the release test passes on the present RTL, so it fails instead on copies of one mended set, each
+# with a deliberate bug of its own (mend-tests-release-bad)
 MEND_TESTS_DIR := build/mend/tests
 MEND_TESTS := pfail_last_write reset_ready test_mode_reset
 MEND_TESTS_RELEASE := reset_release
 MEND_TESTS_RELEASE_FROM := a0
-MEND_TESTS_RELEASE_BUG := tests/mend/release_bad.patch
+MEND_TESTS_RELEASE_BUGS := release_bad replay_seq_bad replay_crc_bad lookup_miss_bad lookup_queue_bad
 MEND_TESTS_SRC := build/mend/src
 MEND_TESTS_VARIANTS := a0 poison a1 poison_a1 b0 poison_b0
 MEND_TESTS_JOBS := 4
 MEND_TESTS_THREADS := 2
 MEND_TESTS_TIMEOUT := 300
-MEND_TESTS_POPPY := poppy sim -nospecify --threads $(MEND_TESTS_THREADS) --seed 1 --top mend_tb
+# builds take every core unless capped
+MEND_TESTS_POPPY := poppy sim -nospecify --threads $(MEND_TESTS_THREADS) --build-threads $(MEND_TESTS_THREADS) --seed 1 --top mend_tb
 MEND_TESTS_MODELS := $(MEND_TESTS_DIR)/models/fakeram_256x128.v $(MEND_TESTS_DIR)/models/fakeram7_256x32.v
 
-# the file list of each copy, the present RTL's as "present" and the copy with the bug as "release_bad"
-mend_tests_list = $(if $(filter present,$(1)),rtl/files.f,$(if $(filter release_bad,$(1)),$(MEND_TESTS_DIR)/release_bad/src/files.f,$(MEND_TESTS_SRC)/$(1)/files.f))
+# the file list of each copy, the present RTL's as "present" and a copy with a bug by the bug's name
+mend_tests_list = $(if $(filter present,$(1)),rtl/files.f,$(if $(filter $(MEND_TESTS_RELEASE_BUGS),$(1)),$(MEND_TESTS_DIR)/$(1)/src/files.f,$(MEND_TESTS_SRC)/$(1)/files.f))
 
 # the summary each test must print on the present RTL
 mend_tests_bad_pfail_last_write := ^MENDTEST pfail_last_write FAIL cases [1-9][0-9]* checked [1-9][0-9]* failed 1: write at p\+[0-9]+ \(last hw_ready edge\): checkpoint offered at p\+[0-9]+ before the data beat of [0-9a-f]{8} .*checkpoint next [0-9a-f]{8}, expected [0-9a-f]{8} one past the last write; .* offered at p\+[0-9]+ after the checkpoint accepted at p\+[0-9]+
 mend_tests_bad_reset_ready := ^MENDTEST reset_ready FAIL cases [1-9][0-9]* checked [1-9][0-9]* failed [1-9][0-9]*: edge 4: hw_ready 1 in [1-9][0-9]*, lk_ready 1 in [1-9][0-9]*, dr_rready 1 in [1-9][0-9]*;
 mend_tests_bad_test_mode_reset := ^MENDTEST test_mode_reset FAIL cases [1-9][0-9]* checked [1-9][0-9]* failed [1-9][0-9]*: edge 2: hw_ready 1 in [1-9][0-9]*, lk_ready 1 in [1-9][0-9]*, dr_rready 1 in [1-9][0-9]*;
-# and on the copy with the bug
-mend_tests_bad_reset_release := ^MENDTEST reset_release FAIL cases [1-9][0-9]* checked [1-9][0-9]* failed [1-9][0-9]*: edge 5: dr_rready 0 in [1-9][0-9]*;
+# and on the copies with the bugs, each named by its patch
+mend_tests_release_head := ^MENDTEST reset_release FAIL cases [1-9][0-9]* checked [1-9][0-9]* failed [1-9][0-9]*: edge 5: dr_rready 0 in
+mend_tests_bad_reset_release := $(mend_tests_release_head) [1-9][0-9]*;
+mend_tests_bad_reset_release_replay_seq_bad := $(mend_tests_release_head) 0; .*; first case [0-9]+ REPLAY_COUNT [0-9]+ REPLAY_STOP 1, expected [0-9]+ and 2 from DRAM
+mend_tests_bad_reset_release_replay_crc_bad := $(mend_tests_release_head) 0; .*; first case [0-9]+ REPLAY_COUNT [0-9]+ REPLAY_STOP 2, expected [0-9]+ and 3 from DRAM
+mend_tests_bad_reset_release_lookup_miss_bad := $(mend_tests_release_head) 0; .*; first case [0-9]+ .*lookup of [0-9a-f]{9} at \+[0-9]+ ahead of its write at \+[0-9]+ answered with cover [0-9a-f]{16}
+mend_tests_bad_reset_release_lookup_queue_bad := $(mend_tests_release_head) 0; .*; first case [0-9]+ .*lookup of [0-9a-f]{9} at \+[0-9]+, with its home write held from \+[0-9]+, answered at \+[0-9]+ with cover [0-9a-f]{16}, not from the queue
 
 .PHONY: mend-tests mend-tests-bad mend-tests-release-bad
 
@@ -77,15 +83,16 @@ mend-tests: mend-sources
 	echo "mend-tests: all $(words $(MEND_TESTS) $(MEND_TESTS_RELEASE)) tests pass on all $(words $(MEND_TESTS_VARIANTS)) mended copies"
 
 # each test must fail on its bad input with the message of its own fault (arguments: the test, the
-# copy, the target, and the copy as the messages name it)
+# copy, the target, the copy as the messages name it, and the name of the expected message where it
+# is not the test's)
 mend_tests_bad = $(call mend_tests_verdict,$(2),$(1)); \
-	if [ -z '$(mend_tests_bad_$(1))' ]; then \
-		echo "$(3): no expected message for $(1)"; failed=1; \
+	if [ -z '$(mend_tests_bad_$(or $(5),$(1)))' ]; then \
+		echo "$(3): no expected message for $(or $(5),$(1))"; failed=1; \
 	elif [ "$$status" = 0 ]; then \
 		echo "  $$line"; echo "$(3): $(1) passed on $(4)"; failed=1; \
 	elif ! echo "$$line" | grep -q "^MENDTEST $(1) FAIL"; then \
 		echo "  $$line"; echo "$(3): $(1) did not run on $(4)"; failed=1; \
-	elif echo "$$line" | grep -Eq '$(mend_tests_bad_$(1))'; then \
+	elif echo "$$line" | grep -Eq '$(mend_tests_bad_$(or $(5),$(1)))'; then \
 		echo "  $$line"; \
 	else \
 		echo "  $$line"; echo "$(3): $(1) failed on $(4), but not with its expected message"; failed=1; \
@@ -99,21 +106,26 @@ mend-tests-bad:
 	if [ $$failed -ne 0 ]; then echo "mend-tests-bad: failed"; exit 1; fi; \
 	echo "mend-tests-bad: all $(words $(MEND_TESTS)) tests fail on the present RTL as expected"
 
-# a fresh copy of one mended source set with the deliberate bug
-$(MEND_TESTS_DIR)/release_bad/src/files.f: FORCE
+# a fresh copy of one mended source set with one deliberate bug
+mend_tests_release_lists := $(foreach bug,$(MEND_TESTS_RELEASE_BUGS),$(MEND_TESTS_DIR)/$(bug)/src/files.f)
+
+$(mend_tests_release_lists): $(MEND_TESTS_DIR)/%/src/files.f: FORCE
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r $(MEND_TESTS_SRC)/$(MEND_TESTS_RELEASE_FROM)/rtl $(@D)/
-	@patch -s -N -p1 -d $(@D) < $(MEND_TESTS_RELEASE_BUG)
+	@patch -s -N -p1 -d $(@D) < tests/mend/$*.patch
 	@sed 's|^$(MEND_TESTS_SRC)/$(MEND_TESTS_RELEASE_FROM)/rtl/|$(@D)/rtl/|' $(MEND_TESTS_SRC)/$(MEND_TESTS_RELEASE_FROM)/files.f > $@.new
 	@! grep -q '^$(MEND_TESTS_SRC)/' $@.new || { echo "mend-tests-release-bad: the copy's file list names the mended set"; exit 1; }
 	@mv $@.new $@
 
+# the release bug's own message, the plain test's name for release_bad
+mend_tests_release_message = $(1)$(if $(filter-out release_bad,$(2)),_$(2))
+
 mend-tests-release-bad: mend-sources
-	@$(MAKE) --no-print-directory $(MEND_TESTS_DIR)/release_bad/src/files.f
-	@$(MAKE) --no-print-directory -j $(MEND_TESTS_JOBS) $(call mend_tests_runs,release_bad,$(MEND_TESTS_RELEASE))
+	@$(MAKE) --no-print-directory $(mend_tests_release_lists)
+	@$(MAKE) --no-print-directory -j $(MEND_TESTS_JOBS) $(call mend_tests_runs,$(MEND_TESTS_RELEASE_BUGS),$(MEND_TESTS_RELEASE))
 	@failed=0; \
-	$(foreach test,$(MEND_TESTS_RELEASE),echo "mend-tests-release-bad: $(test)"; \
-		$(call mend_tests_bad,$(test),release_bad,mend-tests-release-bad,the $(MEND_TESTS_RELEASE_FROM) copy with $(MEND_TESTS_RELEASE_BUG));) \
+	$(foreach test,$(MEND_TESTS_RELEASE),$(foreach bug,$(MEND_TESTS_RELEASE_BUGS),echo "mend-tests-release-bad: $(test) with $(bug)"; \
+		$(call mend_tests_bad,$(test),$(bug),mend-tests-release-bad,the $(MEND_TESTS_RELEASE_FROM) copy with tests/mend/$(bug).patch,$(call mend_tests_release_message,$(test),$(bug)));)) \
 	if [ $$failed -ne 0 ]; then echo "mend-tests-release-bad: failed"; exit 1; fi; \
-	echo "mend-tests-release-bad: all $(words $(MEND_TESTS_RELEASE)) tests fail on the $(MEND_TESTS_RELEASE_FROM) copy with the deliberate bug as expected"
+	echo "mend-tests-release-bad: $(words $(MEND_TESTS_RELEASE)) test fails on the $(MEND_TESTS_RELEASE_FROM) copy with each of $(words $(MEND_TESTS_RELEASE_BUGS)) deliberate bugs as expected"
