@@ -157,9 +157,12 @@ Register port                      5.000 ns    5.000 ns
 
 The block is timed with a ``BUFx2_ASAP7_75t_L`` driving each input and the loads above on its
 outputs. Hold is checked with zero minimum delay at all ports.
-``rst_n``, ``reg_rst_n`` and ``pwr_fail`` have no budget, because each
-enters through a two-flop synchronizer. The wire from each of these pins
-to its first flop is held to one ``clk`` period inside the block.
+In functional mode ``rst_n``, ``reg_rst_n`` and ``pwr_fail`` have no
+budget, because each enters through a two-flop synchronizer. The wire
+from each of these pins to its first flop is held to one ``clk`` period
+inside the block. In test mode the two reset pins bypass their
+synchronizers, and *Interface*, *Resets*, gives the window in which the
+tester changes them.
 
 The constraint views (``wpq_slow.sdc``, ``wpq_fast.sdc``) give these
 budgets as plain numbers against the clock edge at the block's clock

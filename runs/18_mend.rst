@@ -72,28 +72,50 @@ latency. It checks that ``dr_rready`` is 1 from the fifth edge after the
 rise, that beats from before the reset are taken before the first read
 request, that each replay's count and stop code match the model's
 contents, and that the first write and lookup after the release are
-acknowledged and answered correctly. It passes on the present RTL, where
-the release is unchanged, so it is seen to fail on the mended A0 copy
-with ``tests/mend/release_bad.patch``, a deliberate bug that holds
-``dr_rready`` at 0 through the initialization (``make
-mend-tests-release-bad``).
+acknowledged and answered correctly. Four of its sixteen cases damage the
+DRAM ring before the replay, so that it stops on a wrong sequence number
+(code 2, once with a stale CRC as well, where code 2 must win) and on a
+bad CRC (code 3, in a data beat and in a header's mask). Two cases offer a
+lookup of a line before its write, which must be answered as a miss, and
+a second lookup while DRAM holds back the line's home write, which must
+be answered from the queue. One of the two walks at once, and the other
+waits behind five lookups, so that its walk starts with the write already
+in the log. The test passes on the present RTL, where the release is
+unchanged, so it is seen to fail on five copies of the mended A0 set, each
+with one deliberate bug (``make mend-tests-release-bad``):
+``dr_rready`` held at 0 through the initialization, a wrong sequence
+number reported as a bad magic, a bad CRC reported as a wrong sequence
+number, a lookup's log limit one entry too far, and a home write taken as
+accepted once it is offered. Each fails with its own message, and only in
+the cases meant for it.
 
 ::
 
     every mended copy:
     MENDTEST test_mode_reset PASS cases 11 checked 11 edges 3728: hw_ready 0 from edge 2, lk_ready 0
       from edge 2, dr_rready 0 from edge 2
-    MENDTEST reset_release PASS cases 10 checked 10 edges 22569: dr_rready 1 from edge 5, hw_ready 4
-      to 4 and lk_ready 4 to 4 edges after the start's last DRAM write, 6 replays of 5 to 25 records
+    MENDTEST reset_release PASS cases 16 checked 16 edges 35354: dr_rready 1 from edge 5, hw_ready 4
+      to 4 and lk_ready 4 to 4 edges after the start's last DRAM write, 11 replays of 0 to 25 records,
+      stop codes 1 2 3, 2 lookups ahead of their write
     present RTL:
     MENDTEST test_mode_reset FAIL cases 11 checked 11 failed 11: edge 2: hw_ready 1 in 5, lk_ready 1
       in 8, dr_rready 1 in 11; hw_ready 0 from edge 3, lk_ready 0 from edge 3, dr_rready 0 from edge 3
-    mended A0 copy with the deliberate bug:
-    MENDTEST reset_release FAIL cases 10 checked 10 failed 10: edge 5: dr_rready 0 in 10; dr_rready 1
-      from edge 262, ...
+    mended A0 copies with the deliberate bugs:
+    MENDTEST reset_release FAIL cases 16 checked 16 failed 16: edge 5: dr_rready 0 in 16; ...
+    MENDTEST reset_release FAIL ... failed 2: ...; first case 11 REPLAY_COUNT 3 REPLAY_STOP 1,
+      expected 3 and 2 from DRAM
+    MENDTEST reset_release FAIL ... failed 2: ...; first case 13 REPLAY_COUNT 4 REPLAY_STOP 2,
+      expected 4 and 3 from DRAM
+    MENDTEST reset_release FAIL ... failed 1: ...; lookup of 229b0d260 at +1617 ahead of its write
+      at +1618 answered with cover ffffffffffffffff
+    MENDTEST reset_release FAIL ... failed 2: ...; lookup of 2c93aef4f at +2655, with its home write
+      held from +2654, answered at +2662 with cover 0000000000000000, not from the queue
 
-Every replay of the release test stops on the record's magic, and no
-lookup is offered before the write to its line. The locked bench passes
+The damaged rings are written into the testbench's DRAM model, not left
+by a power loss. After a replay that stops, the test counts the header
+beats written before the links open, but does not check their addresses.
+A bug that takes one write too many as ahead of each lookup is hidden at
+the ports by the log limit, and no case catches it. The locked bench passes
 on the mended A0 copy (design 14 of 14, bench 14 of 14, the same figures
 as before to the last digit).
 
