@@ -72,7 +72,10 @@ $(1)/flow/6_final.odb $(1)/flow/final.def $(1)/flow/final.v &: $(1)/flow/metal_f
 		$$(PNR_TOOL) -exit flow/metal_eco_finish.tcl > $(1)/flow/metal_finish.log 2>&1 || \
 		{ rm -f $(1)/flow/6_final.odb; grep -i error $(1)/flow/metal_finish.log | tail -20; exit 1; }
 
-$(1)/flow/final.gds: $(1)/flow/final.def flow/merge_gds.py
+$(1)/flow/final_gds.sha256: a1-sum $(1)/flow/final.def
+	$$(call gds_stamp,$(1)/flow/final.def)
+
+$(1)/flow/final.gds: $(1)/flow/final_gds.sha256
 	DEF=$(1)/flow/final.def GDS=$$@ PLATFORM_DIR=$(ASAP7_PLATFORM) \
 		$$(KLAYOUT_TOOL) -zz -r flow/merge_gds.py > $(1)/flow/merge_gds.log 2>&1 || \
 		{ rm -f $$@; tail -20 $(1)/flow/merge_gds.log; exit 1; }

@@ -96,7 +96,10 @@ $(ECO_FLOW_DIR)/eco_finish.sha256: eco-sum $(ECO_FLOW_DIR)/eco_route.odb
 $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v &: $(ECO_FLOW_DIR)/eco_finish.sha256
 	$(call eco_run,eco_finish)
 
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/merge_gds.py
+$(ECO_FLOW_DIR)/final_gds.sha256: eco-sum $(ECO_FLOW_DIR)/final.def
+	$(call gds_stamp,$(ECO_FLOW_DIR)/final.def)
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final_gds.sha256
 	DEF=$(ECO_FLOW_DIR)/final.def GDS=$@ PLATFORM_DIR=$(ASAP7_PLATFORM) \
 		$(KLAYOUT_TOOL) -zz -r flow/merge_gds.py > $(ECO_FLOW_DIR)/merge_gds.log 2>&1 || \
 		{ rm -f $@; tail -20 $(ECO_FLOW_DIR)/merge_gds.log; exit 1; }

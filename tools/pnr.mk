@@ -58,7 +58,18 @@ $(FLOW_DIR)/6_final.sha256: pnr-sum $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/6_final.sha256
 	$(call pnr_run,finish)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+# the merged GDS carries the writer's dates, so it is merged again only when the DEF or the
+# merge script changes, and the views that sum it stay as they are
+define gds_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) flow/merge_gds.py; $(KLAYOUT_TOOL) -v; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/final_gds.sha256: pnr-sum $(FLOW_DIR)/final.def
+	$(call gds_stamp,$(FLOW_DIR)/final.def)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.sha256
 	DEF=$(FLOW_DIR)/final.def GDS=$@ PLATFORM_DIR=$(ASAP7_PLATFORM) \
 		$(KLAYOUT_TOOL) -zz -r flow/merge_gds.py > $(FLOW_DIR)/merge_gds.log 2>&1 || \
 		{ rm -f $@; tail -20 $(FLOW_DIR)/merge_gds.log; exit 1; }
