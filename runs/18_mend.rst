@@ -233,8 +233,27 @@ which takes 165 ps against 109 ps on the base. The revision's walk loop
 keeps +81.2 ps from a macro, as before, and +65.8 ps from the probe
 pointer. The worst setup path of both B0 levels now runs from
 ``hw_valid`` into the lookup buffer (``u_lk_if.g_entry[0].stored[10]``)
-and passes no new cell. Why ``wpq_b0`` lost 1.9 ps of setup was not
-traced. The 900 MHz base's worst loop path is +122.3 ps from a macro, as
+and passes no new cell. It was the worst path before the mend as well,
+with +71.8 ps, as a run of the slack check on the B0 layout before the
+mend shows (the level's configuration with its three files pointed at
+``build/b0/flow`` and ``build/b0/synth``, ``--only slack``). The ECO's
+routing added 0.18 fF to the net of the clock root's first buffer
+(``clkbuf_1_0__f_clk``), which moved all 14,232 ``clk`` sinks 0.5 ps
+later. The input budgets count from the register nearest the mean
+arrival, and that is now ``u_dram_arb.dw_be[58]`` instead of
+``u_rsp_if.g_queue[0].stored[155]``. Its late arrival is 2.0 ps later, so
+``hw_valid`` is launched 2.0 ps later. The path itself lost 0.3 ps and
+the capture clock gained 0.4 ps, which leaves the 1.9 ps.
+
+::
+
+    before the mend                          after
+    0.3457 ^ u_rsp_if.g_queue[0]             0.3477 ^ u_dram_arb.dw_be[58]
+             .stored[155]/CLK                         /CLK
+    0.7907   input external delay            0.7927   input external delay
+    1.2676   data arrival time               1.2699   data arrival time
+    1.3394   data required time              1.3398   data required time
+    +71.8 ps                                 +69.9 ps The 900 MHz base's worst loop path is +122.3 ps from a macro, as
 before the mend, and +108.8 ps from the probe pointer (``make
 loop-paths``). ``frozen`` of ``wpq_poison_b0`` counts 78 cells added (the
 poison ECO's 70 and the mend's 8) and 3 removed, and keeps ports, pins,
