@@ -208,7 +208,7 @@ Level                     Verdict                   Setup SS   Hold FF   Power  
 ``wpq_poison_b0``         FAIL, 26 passed; power,   +69.3 ps   +5.1 ps   103.5 mW  0.79%    70 min
                           ir and goals failed only
                           on their pending rows
-``wpq_b0``                PASS, 29 passed           +69.9 ps   +5.1 ps   103.6 mW  0.79%    51 min
+``wpq_b0``                PASS, 29 passed           +69.9 ps   +5.1 ps   103.5 mW  0.79%    51 min
 ``wpq_poison``            PASS, 29 passed           +37.0 ps   +9.3 ps   141.0 mW  1.04%    44 min
 ``wpq_a1``                PASS, 29 passed           +96.9 ps   +9.3 ps   141.1 mW  1.04%    45 min
 ``wpq_poison_a1``         PASS, 29 passed           +36.9 ps   +9.4 ps   141.0 mW  1.04%    47 min

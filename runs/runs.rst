@@ -271,6 +271,20 @@ edges above the real track capacity.
      - 0
      - 39,022 to 39,535
 
+   * - 25
+     - Release 1.5, in part: clean clone beside the locked limits, build
+       folder filled from empty at ``41db0fd``, whole sign-off with
+       ``--release`` at ``33e683d`` of ``wpq``, ``wpq_poison``, both A1,
+       both B0 levels and ``wpq_compact``, and their own checks
+       (``runs/19_release.rst``); all pass with the figures of run 24
+     - routed
+     - as run 24
+     - 0
+     - as run 24
+     - not counted
+     - 0
+     - as run 24
+
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
@@ -283,8 +297,8 @@ the A0 level, and their global route covers the changed nets alone.
 Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
 `1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_,
-`Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_, `Release 1.4`_
-and `Mend`_ (each in a file of its own in this folder).
+`Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_, `Release 1.4`_,
+`Mend`_ and `Release 1.5`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -304,3 +318,4 @@ and `Mend`_ (each in a file of its own in this folder).
 .. _B0 stepping: 16_b0_stepping.rst
 .. _Release 1.4: 17_release.rst
 .. _Mend: 18_mend.rst
+.. _Release 1.5: 19_release.rst
