@@ -253,8 +253,10 @@ the capture clock gained 0.4 ps, which leaves the 1.9 ps.
     0.7907   input external delay            0.7927   input external delay
     1.2676   data arrival time               1.2699   data arrival time
     1.3394   data required time              1.3398   data required time
-    +71.8 ps                                 +69.9 ps The 900 MHz base's worst loop path is +122.3 ps from a macro, as
-before the mend, and +108.8 ps from the probe pointer (``make
+    +71.8 ps                                 +69.9 ps
+
+The 900 MHz base's worst loop path is +122.3 ps from a macro, as before
+the mend, and +108.8 ps from the probe pointer (``make
 loop-paths``). ``frozen`` of ``wpq_poison_b0`` counts 78 cells added (the
 poison ECO's 70 and the mend's 8) and 3 removed, and keeps ports, pins,
 pin order, outline, clock tree and M8 and M9.
@@ -267,7 +269,15 @@ keeps the mended A0 revision's path into ``u_lk_if.lk_ready`` (+36.9 ps),
 since its metal change leaves that cone alone. The worst setup paths of
 both 1 GHz levels run from ``dr_ready`` and ``dw_ready`` into the
 replay engine and the DRAM arbiter's clock gates and pass no new cell,
-and they lost 2.0 and 1.9 ps. ``frozen`` counts the A1 levels against
+and they lost 2.0 and 1.9 ps. On the base the cause is the one found on
+``wpq_b0``. A slack run on the 1 GHz layout before the mend (configured
+the same way) has the same worst paths, and the mend moved the mean
+``clk`` arrival by 0.04 ps, enough to make ``u_hw_if.g_entry[0].stored[549]``
+the input budgets' reference register in place of
+``u_mirror.g_slot[1].stored[75]``. Its late arrival is 2.0 ps later
+(0.3318 against 0.3298 ns), so ``dw_ready`` and ``dr_ready`` are launched
+2.0 ps later, while their paths and capture clocks are unchanged. The
+revision's layout before the mend was not run. ``frozen`` counts the A1 levels against
 the mended A0 levels (nothing added, removed, resized or moved, 13 nets
 rerouted), and the poison revisions of the 1 GHz grade and the compact
 derivative against their bases (23 cells added, the poison ECO's 18 or
