@@ -484,17 +484,19 @@ not acknowledged may or may not be in the mirror ring, and a replay
 recovers it only if both its data beat and header were accepted.
 
 In test mode the registers of each domain sample their reset pin at every
-rising edge of its clock. The tester must change ``rst_n`` and
-``reg_rst_n`` at least one ``clk`` period (1.111 ns, 1 ns in the 1 GHz
-grade) before a rising edge of the pin's clock at the block, and no
-sooner than 445 ps after the edge before it. The first bound is timed,
-because the paths from both pins are held to one ``clk`` period in every
-mode. The longest of them took 489 ps at SS in shift mode, over the
-sign-off runs of all ten levels. The second is not timed, because these
-paths have no hold check. It lies above the latest clock arrival at a
-register at SS in the same runs, 374 ps for ``clk`` with the late derate
-(``make macro-clocks``) and 149 ps for ``reg_clk``, so a change made then
-reaches the registers after the edge that it follows.
+rising edge of its clock. The tester changes ``rst_n`` and ``reg_rst_n``
+within one cycle of the pin's clock at the block, no sooner than 445 ps
+after a rising edge and at least 489 ps (374 ps in the 1 GHz grade)
+before the next, which takes the change in every register. Sign-off
+times neither bound; both rest on figures of the sign-off runs of all
+ten levels at SS. Sign-off holds the paths from both pins only to one
+``clk`` period (1.111 ns, 1 ns in the 1 GHz grade); the end is that
+period less their least slack, with the register's setup, in shift mode
+(``wpq_b0``, and ``wpq_1ghz`` in its grade), counted to the edge at the
+block, which reaches each register later. The paths have no hold check;
+the start lies above the latest clock arrival at a register, 374 ps for
+``clk`` with the late derate (``make macro-clocks``) and 149 ps for
+``reg_clk``, so the edge before has been taken when the change arrives.
 
 Resetting one domain alone:
 
