@@ -36,6 +36,16 @@ abstract. The ten GDS files that the runs read differ from the
 development build's only in the writer's dates (``scripts/gds_same.py``:
 same apart from 219 to 282 dates in 13.5 to 17.3 million records).
 
+The last three levels were run in another clean clone, of ``2a04101``,
+over the same folder. The commits since ``33e683d`` change the mend's
+tests, the GDS merge rule, the documents and the run records, and no
+layout input. ``make views`` in that clone merged the 18 GDS files once
+more, since the folder had no content stamps yet, and wrote the views
+again (29 minutes); a second ``make views`` then ran nothing. The three
+levels' databases, DEFs, netlists, timing models and abstracts are again
+byte-identical to the development build's, and their GDS files differ
+only in the writer's dates (282, 282 and 225 dates).
+
 Runs
 ----
 
@@ -46,7 +56,14 @@ and ``make signoff-poison``. The level's own checks are the recipes that
 ``check-floorplan`` and ``check-own-mend-base`` or
 ``check-own-mend-poison``, and ``check-own-b0``, ``check-own-a1-base``,
 ``check-own-a1-poison`` and the A1 stepping's checks. They ran in the
-same clone, beside the next level's sign-off where one followed.
+same clone, beside the next level's sign-off where one followed. The
+first seven rows were run at ``33e683d``, the last three at ``2a04101``.
+
+The first run of ``wpq_compact_poison`` stopped in ``drc`` after nine
+minutes, when the disk filled while a DRC window was written (errno 28),
+and the ``wpq_1ghz`` run after it was stopped. The files above 5 MB in
+the folders of the seven runs before were removed, their reports kept,
+and both levels were run again from the start.
 
 ========================  ===========================  =========  ========  ========  =======  ========
 Level                     Verdict                      Setup SS   Hold FF   Power     Drop     Run
@@ -58,6 +75,9 @@ Level                     Verdict                      Setup SS   Hold FF   Powe
 ``wpq_a1``                PASS, 30 passed              +96.9 ps   +9.3 ps   141.1 mW  1.04%    35 min
 ``wpq_poison_a1``         PASS, 30 passed              +36.9 ps   +9.4 ps   141.0 mW  1.04%    35 min
 ``wpq_compact``           PASS, 30 passed              +102.4 ps  +10.6 ps  140.6 mW  1.31%    30 min
+``wpq_compact_poison``    PASS, 30 passed              +81.6 ps   +9.6 ps   140.5 mW  1.31%    29 min
+``wpq_1ghz``              PASS, 30 passed              +15.1 ps   +9.6 ps   150.7 mW  1.12%    40 min
+``wpq_1ghz_poison``       PASS, 30 passed              +16.4 ps   +1.5 ps   150.5 mW  1.12%    39 min
 ========================  ===========================  =========  ========  ========  =======  ========
 
 Every figure that ``runs/signoff.csv`` holds for a level (46 to 51 of
@@ -65,7 +85,8 @@ them) equals the release run's to the record's six significant digits,
 and ``record`` passed on each level (48 to 53 items). ``wpq`` has no ``frozen`` check,
 being the layout that the others are frozen against, and so has one check
 fewer. ``wpq_compact`` is frozen against ``wpq`` in its ports' edges and
-order alone. ``wpq_poison_b0``, which failed in release 1.4 on its open rows,
+order alone, and ``wpq_1ghz`` in its outline, pins and straps on M8 and
+M9. ``wpq_poison_b0``, which failed in release 1.4 on its open rows,
 now passes: its locked limits take the power on its own run, and
 ``equiv`` decided all its registers.
 
@@ -107,6 +128,21 @@ Verdict lines of ``wpq_poison_b0``::
     PASS  record       53 of 53 items passed, 0 s
     SIGNOFF PASS wpq_poison_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Lines of the three runs at ``2a04101``::
+
+    PASS  frozen       8 of 8 items passed, 148 s
+    PASS  slack        36 of 36 items passed, 334 s
+    PASS  record       49 of 49 items passed, 0 s
+    SIGNOFF PASS wpq_compact_poison: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 162 s
+    PASS  slack        36 of 36 items passed, 648 s
+    PASS  record       48 of 48 items passed, 0 s
+    SIGNOFF PASS wpq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       8 of 8 items passed, 162 s
+    PASS  slack        36 of 36 items passed, 704 s
+    PASS  record       49 of 49 items passed, 0 s
+    SIGNOFF PASS wpq_1ghz_poison: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 
@@ -115,19 +151,20 @@ All passed, in the same clone and on the release runs.
 =====================================  ===============================================
 Check                                  Result
 =====================================  ===============================================
-Floorplan (the three bases)            utilization 52.94% (900 MHz), 53.16% (B0) and
-                                       64.99% (compact) of the core, keep-outs, pins,
-                                       macros, chains and layers met
+Floorplan (the four bases)             utilization 52.94% (900 MHz), 53.19% (1 GHz),
+                                       53.16% (B0) and 64.99% (compact) of the core,
+                                       keep-outs, pins, macros, chains and layers met
 Scan shift (each level)                12 chains, 15,075 ``scan_out`` bits as expected
                                        on the bases, 15,093 on the revisions
 Four-state reset (each level)          no unknown control output from 6 cycles after
                                        reset
-Layout targets (each level)            SLVT 0.0% (A0, A1), 0.2% (B0) and 0.1%
-                                       (compact), no signal above M7, 1,283 kept M7
-                                       tracks (1,159 compact), skew 40.9 and 40.8 ps
-                                       (A0, A1), 29.5 and 37.6 ps (B0) and 28.9 ps
-                                       (compact) over flops and SRAM pins, limit 55.6
-                                       ps
+Layout targets (each level)            SLVT 0.0% (A0, A1), 6.1% (1 GHz), 0.2% (B0)
+                                       and 0.1% (compact), no signal above M7, 1,283
+                                       kept M7 tracks (1,159 compact), skew 40.9 and
+                                       40.8 ps (A0, A1), 35.7 and 35.6 ps (1 GHz,
+                                       limit 50.0 ps), 29.5 and 37.6 ps (B0) and 28.9
+                                       and 28.7 ps (compact) over flops and SRAM pins,
+                                       limit 55.6 ps
 Supply wiring (all but A1)             unchanged against the layout before the mend;
                                        bad case refused
 Equivalence (each level)               routed netlist equivalent to the mended RTL
@@ -148,10 +185,3 @@ A1 bench on the A0 RTL                 both A0 revisions miss the acknowledgemen
 Mutants of the A1 change               all 5 caught; bad case refused
 Boundary against A0 (A1, both)         2,499 pins the same; bad case refused
 =====================================  ===============================================
-
-Still to run
-------------
-
-The release runs of ``wpq_compact_poison``, ``wpq_1ghz`` and
-``wpq_1ghz_poison``, with their own checks, and the tag ``v1.5`` are
-still to be made.

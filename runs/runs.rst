@@ -272,10 +272,10 @@ edges above the real track capacity.
      - 39,022 to 39,535
 
    * - 25
-     - Release 1.5, in part: clean clone beside the locked limits, build
-       folder filled from empty at ``41db0fd``, whole sign-off with
-       ``--release`` at ``33e683d`` of ``wpq``, ``wpq_poison``, both A1,
-       both B0 levels and ``wpq_compact``, and their own checks
+     - Release 1.5: clean clones beside the locked limits, build folder
+       filled from empty at ``41db0fd``, whole sign-off with ``--release``
+       of all ten levels, seven at ``33e683d`` and ``wpq_compact_poison``
+       and both 1 GHz levels at ``2a04101``, and their own checks
        (``runs/19_release.rst``); all pass with the figures of run 24
      - routed
      - as run 24
