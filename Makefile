@@ -103,7 +103,8 @@ poison-views: level-views poison-sources
 
 # the whole sign-off of both revisions of every grade, or of one grade (signoff-1ghz), and
 # the project's own checks on each level, which all run even when one fails; SIGNOFF_ARGS
-# takes --record or --release
+# takes --record or --release. Every level's design and bench are the mended copies of its
+# sources (design*.json), so each sign-off target writes them first (mend-sources)
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -126,7 +127,7 @@ signoff-compact:
 signoff-levels:
 	status=0; $(MAKE) signoff-base || status=1; $(MAKE) signoff-poison || status=1; exit $$status
 
-signoff-base: mend-views check-floorplan
+signoff-base: mend-sources mend-views check-floorplan
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-mend-base || status=1; exit $$status
 
 # the own checks on the revision's netlists and layout, the floorplan taken from the base
@@ -138,7 +139,7 @@ check-own-poison:
 	$(MAKE) check-supply-wiring check-supply-wiring-bad
 	$(MAKE) equivalence-poison
 
-signoff-poison: mend-views
+signoff-poison: mend-sources mend-views
 	signoff run signoff/$(POISON_LEVEL).toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-mend-poison || status=1; exit $$status
 
 # stepping A1 of both 900 MHz revisions, on the A0 databases, and its own checks: the scan
@@ -149,10 +150,10 @@ signoff-a1:
 	status=0; $(MAKE) signoff-a1-base || status=1; $(MAKE) signoff-a1-poison || status=1; \
 		$(MAKE) a1-bench-on-a0 a1-mutants a1-mutants-bad a1-boundary a1-boundary-bad || status=1; exit $$status
 
-signoff-a1-base: a1-views a1-synth
+signoff-a1-base: mend-sources a1-views a1-synth
 	signoff run signoff/wpq_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-base || status=1; exit $$status
 
-signoff-a1-poison: a1-views a1-synth
+signoff-a1-poison: mend-sources a1-views a1-synth
 	signoff run signoff/wpq_poison_a1.toml $(SIGNOFF_ARGS); status=$$?; $(MAKE) check-own-a1-poison || status=1; exit $$status
 
 check-own-a1-base check-own-a1-poison: check-own-a1-%:
