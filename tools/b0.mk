@@ -32,7 +32,7 @@ B0_A0_POWER := $(B0_DIR)/a0-power
 
 .PHONY: b0-power-groups b0-boundary b0-boundary-bad check-own-b0
 
-$(B0_A0_POWER)/report.json: build/mend/base/flow/final.def
+$(B0_A0_POWER)/report.json: build/mend/base/flow/final.def | mend-sources
 	signoff run signoff/wpq.toml --only power --out $(B0_A0_POWER) > $(B0_DIR)/a0-power.log 2>&1 || \
 		{ tail -5 $(B0_DIR)/a0-power.log; exit 1; }
 
