@@ -285,6 +285,19 @@ edges above the real track capacity.
      - 0
      - as run 24
 
+   * - 26
+     - ``make signoff-900mhz`` from a clean checkout with an empty build
+       folder at ``14f4592``, the sign-off targets now writing the mended
+       copies of the sources; A1's design and bench through
+       ``signoff-a1-base`` and ``signoff-a1-poison`` (``runs/20_clean_signoff.rst``)
+     - routed
+     - +97.5 and +37.0 at sign-off (``wpq``, ``wpq_poison``)
+     - 0
+     - +9.3 and +9.3
+     - not counted
+     - 0
+     - as run 24
+
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
@@ -298,7 +311,7 @@ Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 `Release build`_, `Closure`_, `Poison ECO`_, `Release`_, `1 GHz closure`_,
 `1 GHz poison ECO`_, `Release 1.1`_, `Compact closure`_, `Compact poison ECO`_,
 `Release 1.2`_, `A1 stepping`_, `Release 1.3`_, `B0 stepping`_, `Release 1.4`_,
-`Mend`_ and `Release 1.5`_ (each in a file of its own in this folder).
+`Mend`_, `Release 1.5`_ and `Clean sign-off`_ (each in a file of its own in this folder).
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First layout: 02_first_layout.rst
@@ -319,3 +332,4 @@ Records: `First synthesis`_, `First layout`_, `Reworked flow`_,
 .. _Release 1.4: 17_release.rst
 .. _Mend: 18_mend.rst
 .. _Release 1.5: 19_release.rst
+.. _Clean sign-off: 20_clean_signoff.rst
