@@ -298,6 +298,20 @@ edges above the real track capacity.
      - 0
      - as run 24
 
+   * - 27
+     - ``make signoff-compact`` and the first level of ``make signoff-b0``
+       at ``a9e9649``, over the build folder of run 26 with empty folders
+       for the 1 GHz, compact and B0 levels (``runs/20_clean_signoff.rst``);
+       the run was stopped in the sign-off of ``wpq_poison_b0``
+     - routed
+     - +102.4, +81.6 and +69.9 at sign-off (``wpq_compact``,
+       ``wpq_compact_poison``, ``wpq_b0``)
+     - 0
+     - +10.6, +9.6 and +5.1
+     - not counted
+     - 0
+     - as run 24
+
 Area is standard cells and macros. Run 1's slack is from a static timing
 run of the netlist with ideal clocks and no wires; its hold figure is at
 ports with zero input delay, before any hold repair.
